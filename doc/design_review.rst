@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading concrete cases through it. Each fault that could be
+shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
+of the plan.
+
+.. table:: Review findings
+   :widths: 5 37 9 27 22
+
+   ==== ==================================================== ========= ============================= ======================
+   #    Failing case                                         Severity  Fix                           Covered by
+   ==== ==================================================== ========= ============================= ======================
+   R1   Sample n writes entry 40 on the edge at which        serious   Every write from the read's   bench ``test=lms``:
+        sample n + 4 reads entry 40. The memory returns the            own edge onward replaces the  codes recurring at
+        old word, the copy is taken after the write, and               travelling copy; on the read  every distance 1 to 8,
+        the update of sample n is lost. A DC input with                edge the copy takes the       entry by entry against
+        dither does this constantly.                                   written word.                 the model; occupancy
+                                                                                                     sum equals the sample
+                                                                                                     count
+   R2   Stop and start: clearing run freezes samples         serious   Valid bit per sample, cleared bench ``test=tables``:
+        between read and write-back with old copies, and               by reset and stop, set after  stop, load entries
+        their write-backs overwrite entries that software              refill. Only valid samples    during the drain,
+        loads while stopped. After the start the first codes           write tables, statistics,     start, loaded words
+        difference against stale counts and the dither line            CIC, FIFO and agc. Stop       survive; access right
+        is misaligned.                                                 drains before the gate        after the run write
+                                                                       closes and sets a stopped     is SLVERR until
+                                                                       status that gates table       stopped
+                                                                       access.
+   R3   Accesses while stopped reach logic behind the closed serious   Memories on their own gate,   bench ``test=tables``
+        gate: the memories get no clock edge, a load                   open while running, draining  on RTL and, in
+        completes OKAY and writes nothing, a step size                 or accessing; registers on    gatesim, on both
+        written while stopped never loads.                             the ungated branch.           netlists; step size
+                                                                                                     written while stopped
+                                                                                                     in force on the first
+                                                                                                     valid sample
+   R4   Reset with run at 0: the root gate is closed during  serious   Each root gate is held open   four-state simulation
+        reset, so the synchronous reset never reaches the              while its domain's reset is   (no control output
+        gated registers. m_axis_tvalid leaves reset unknown            asserted; the minimum reset   unknown after reset);
+        and the dither LFSR is never seeded.                           length counts the edges that  gatesim from random
+                                                                       the gated logic needs.        and all-ones starts;
+                                                                                                     dither sequence
+                                                                                                     checked after every
+                                                                                                     reset
+   R5   Clock controller state behind its own pulse gate:    serious   Controller state on the raw   bench ``test=capture``
+        in capture the logic that opens the gate is clocked            port clock ahead of the       and the capture
+        only through the closed gate, and a shift pattern              switch, not scanned, cleared  simulation per fast
+        loads its pulse counter (0, 1 or 2 pulses).                    while scan_en is high.        domain after all-zero,
+                                                                                                     all-one and random
+                                                                                                     shift patterns
+   R6   adc_rst_n alone in mid-traffic resets only the       serious   A reset on either side holds  bench ``test=resets``:
+        FIFO's write pointer: 0111 to 0000 changes three Gray          both ends of each crossing in each reset alone at
+        bits at once, so the reader sees values the writer             reset; the reader is released its minimum length in
+        never held, and the bridge loses or invents an access.         before the writer.            every cycle of a FIFO
+                                                                                                     transfer and a bridge
+                                                                                                     handshake
+   R7   adc_clk insertion in LVT: about 160 ps in the pin    serious   Whole fast clock paths in     placed run with a
+        buffer, switch, pulse gate and root gate and 150 ps            SLVT, 130 ps to the root gate trial tree: insertion
+        in four tree levels. The dither and agc outputs fail           and 140 ps for the tree,      and skew per domain
+        by about 7 ps without wires, and shift mode exceeds            output flops and port         and mode; output slack
+        350 ps.                                                        buffers SLVT at the pins.     of ``cnv_dither_*``
+                                                                                                     and ``agc_*``
+   R8   HB1_TAPS chosen for the cell count could lengthen    moderate  None: the length is the       filter response check
+        the filter only to approach a size.                            sizing parameter that the     of every accepted
+                                                                       requirements name, and every  length; cell count by
+                                                                       accepted length meets the     unit at the first
+                                                                       stopband.                     synthesis
+   R9   Utilization sized before the scan swap starts the    minor     52% is measured after the     floorplan and scan
+        placed design near 56%.                                        scan swap, before the tree.   target check in CI
+   R10  Case analysis on the gates in the flow: a constant   moderate  The flow's SDC leaves scan_en CI's placed check for
+        enable or test pin stops every clock edge in the               and scan_mode free; sign-off  unconstrained
+        flow's timer, so the flow sees the flops unclocked             modes set them.               endpoints; hold slack
+        and repair does nothing.                                                                     of shift paths at the
+                                                                                                     fast corner
+   R11  LMS on the split error alone drives every table to   serious   Only offsets adapt; slopes    bench ``test=lms``:
+        equal offsets and zero slopes, a constant output.              keep their loaded values, so  slopes unchanged after
+                                                                       the dither fixes the gain.    adaptation, tables
+                                                                                                     move toward the curve
+   R12  The correction used memory data read on the edge     serious   The correction uses the copy  bench ``test=lms``
+        that writes the same entry; nothing promises the old           register after forwarding;    with a constant code
+        word there.                                                    the memory model returns      (a collision every
+                                                                       unknown data on a collision.  cycle)
+   R13  A bridge reset during an access leaves the AXI4-Lite serious   The bridge reports an abort   bench ``test=resets``:
+        port waiting for an acknowledge that was erased.               to its axi end, and the port  adc and axi resets in
+                                                                       completes the access with     every cycle of a
+                                                                       SLVERR.                       bridge handshake
+   R14  The dither latency of the converter is not defined,  serious   DITHER_DELAY sets L from 2 to bench
+        so the correction can subtract an unrelated dither.            5, defined edge by edge.      ``test=dither``: every
+                                                                                                     setting with a
+                                                                                                     converter model of
+                                                                                                     that latency
+   R15  An asynchronously asserted reset used as            serious   Every reset used              bench ``test=resets``:
+        synchronous data splits a write address, so a table            synchronously is also         tables read back after
+        word lands on another entry.                                   synchronized on assertion.    resets at random
+                                                                                                     phases
+   ==== ==================================================== ========= ============================= ======================

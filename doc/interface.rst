@@ -1,0 +1,310 @@
+rancagua_adc interface specification
+====================================
+
+rancagua_adc takes four sub-ADC samples (IA, IB, QA, QB) from the ring-oscillator converter on every adc_clk
+cycle, linearizes each one through its tuning-curve table, removes the dither, calibrates the tables in the
+background by LMS on the split error of each pair, and averages the two halves of each pair. The averaged
+complex sample leaves on ``agc_i`` and ``agc_q`` every cycle and is decimated by eight onto a 32-bit
+AXI4-Stream. A 32-bit AXI4-Lite port loads the tables and controls the block. This page gives everything that
+can be seen at the ports and registers. Internal structure is in ``plan.rst``.
+
+Ports
+-----
+
+.. table:: Ports
+   :widths: 22 6 14 58
+
+   ===================================== ===== ============== ===============================================
+   Port                                  Dir   Clock          Function
+   ===================================== ===== ============== ===============================================
+   ``adc_clk``                           in                   Sample clock forwarded by the converter, 1.2 GHz
+   ``adc_rst_n``                         in    async          adc domain reset, active low
+   ``cnv_count_ia[44:0]`` (also ib,      in    adc_clk        Fifteen 3-bit Gray phase counters per sub-ADC,
+   qa, qb)                                                    counter k on bits [3k+2:3k]
+   ``cnv_dither_a[3:0]``,                out   adc_clk        Dither for the A halves (IA, QA) and the B halves
+   ``cnv_dither_b[3:0]``                                      (IB, QB), signed
+   ``agc_i[15:0]``, ``agc_q[15:0]``      out   adc_clk        Averaged I and Q sample for the fast gain control,
+                                                              0 when no valid sample
+   ``dsp_clk``                           in                   Decimator clock, 1.0 GHz, asynchronous to adc_clk
+   ``dsp_rst_n``                         in    async          dsp domain reset, active low
+   ``m_axis_tdata[31:0]``                out   dsp_clk        I in [15:0], Q in [31:16], signed
+   ``m_axis_tvalid``, ``m_axis_tready``  out/in dsp_clk       AXI4-Stream handshake
+   ``axi_clk``                           in                   Register clock, 500 MHz, rising edges aligned with
+                                                              dsp_clk rising edges
+   ``axi_rst_n``                         in    async          axi domain reset, active low
+   ``s_axil_*``                          in/out axi_clk       AXI4-Lite slave: AW (awaddr[13:0]), W (wdata,
+                                                              wstrb), B (bresp), AR (araddr[13:0]), R (rdata,
+                                                              rresp); no PROT signals
+   ``scan_clk``                          in                   Tester clock, 100 MHz
+   ``scan_mode``, ``scan_en``            in    scan_clk       Test mode and shift enable, 0 in operation
+   ``scan_in[15:0]``, ``scan_out[15:0]`` in/out scan_clk      Sixteen scan chains
+   ===================================== ===== ============== ===============================================
+
+The converter launches the counters on its own copy of adc_clk, 40 ps to 330 ps after the rising edge at the
+``adc_clk`` pin. The block launches ``cnv_dither_*`` and ``agc_*`` so that they are valid 375 ps before the next
+rising edge at the pin.
+
+Sample path
+-----------
+
+Counters and code
+~~~~~~~~~~~~~~~~~
+
+Each counter is a 3-bit Gray count (g2 g1 g0). Its binary value is b2 = g2, b1 = g2 ^ g1, b0 = g2 ^ g1 ^ g0.
+For sample n the increment of counter k is (b_k(n) - b_k(n-1)) mod 8, and the code c(n) is the sum of the
+fifteen increments, from 0 to 105. A counter bit that resolves late in the converter moves its Gray count by
+one step at most, so such a sample is off by one count and never by more.
+
+Dither
+~~~~~~
+
+Two Fibonacci LFSRs make the dither. Each advances four steps on every adc_clk cycle while the adc domain runs,
+and holds while it is stopped.
+
+================ ======= ======================================== ============== =====================
+LFSR             Length  One step                                 Value at reset Port
+================ ======= ======================================== ============== =====================
+A                23      s <= {s[21:0], s[22] ^ s[17]}            23'h000001     ``cnv_dither_a``
+B                31      s <= {s[29:0], s[30] ^ s[27]}            31'h00000001   ``cnv_dither_b``
+================ ======= ======================================== ============== =====================
+
+On every rising edge the port register takes s[3:0] of the state after that edge's four steps, so the port
+shows the state of the previous edge. Both ports are 0 while the adc domain is in reset. The value is a signed
+4-bit number d from -8 to 7.
+
+The dither latency L (register DITHER_DELAY, L = 2 + DITHER_DELAY, from 2 to 5) is the number of adc_clk cycles
+from the edge that launches d on ``cnv_dither_*`` to the edge at which the converter launches the first sample
+whose counter increments contain the effect of d. With L = 2 the converter captures d on the next edge, its
+oscillators integrate it for one cycle, and it launches the counters on the edge that samples them. Each
+additional register in the converter's output adds one to L. DITHER_DELAY may be changed only while the adc
+domain is stopped.
+
+Correction, pair and average
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sub-ADC has a table of 128 entries of 64 bits, addressed by its code.
+
+========= ====== ==================================================================
+Bits      Field  Format
+========= ====== ==================================================================
+[63:32]   O      Offset, signed, 16 fraction bits, in output LSBs
+[31:16]   ---    Stored and read back, no effect
+[15:0]    S      Slope, signed, 4 fraction bits, in output LSBs per dither step
+========= ====== ==================================================================
+
+For a sample with code c and dither d (the dither of its own half, applied with latency L):
+
+- y_full = O[c] - S[c] * d * 2^12, exact (34 bits)
+- y = clamp(floor(y_full / 2^16), -32768, 32767)
+
+For each pair (I from IA and IB, Q from QA and QB), with the A half's y_full and the B half's y_full of the same
+sample:
+
+- e_full = yA_full - yB_full, the split error (35 bits)
+- avg = clamp(floor((yA_full + yB_full) / 2^17), -32768, 32767), the averaged sample
+
+``agc_i`` and ``agc_q`` show avg of each valid sample, and 0 in cycles without a valid sample. The latency from
+the edge at which the converter launches a sample to the edge that launches its avg on ``agc_*`` is 8 adc_clk
+cycles.
+
+Calibration
+~~~~~~~~~~~
+
+While ADAPT is 1, every valid sample updates the offset of the entry that it used in each table of its pair:
+
+- D = clamp(floor(e_full / 2^STEP), -(2^31 - 1), 2^31 - 1)
+- A half, entry cA: O <= (O - D) mod 2^32
+- B half, entry cB: O <= (O + D) mod 2^32
+
+Only offsets adapt. Slopes keep the values that software loaded, because the known dither amplitude then fixes
+the gain of each table. If slopes adapted on the split error as well, the only resting point would be equal
+offsets and zero slopes, a constant output for any input.
+
+The update is a delayed LMS with a loop distance of exactly 5 samples. The correction of a sample uses the entry
+as it stands after the updates of every valid sample that the converter launched at least 5 cycles earlier, and
+of none launched later. The update of each sample is applied to the entry as it stands after every earlier
+sample's update, so no update is ever lost, even when consecutive samples use the same entry. The value of STEP
+and ADAPT that applies to a sample is the one in the register 5 cycles after its code is formed (an exact edge
+only matters while the register is being changed during operation). A value written while the adc domain is
+stopped applies to the first valid sample after the next start.
+
+Statistics
+~~~~~~~~~~
+
+Each sub-ADC also has 128 statistics entries of 64 bits.
+
+========= ========== =============================================================
+Bits      Field      Format
+========= ========== =============================================================
+[63:32]   Occupancy  Unsigned, saturates at 2^32 - 1
+[31:0]    Error sum  Signed, saturates at -2^31 and 2^31 - 1
+========= ========== =============================================================
+
+While STATS_ENABLE is 1, each valid sample adds 1 to the occupancy of its code's entry, and adds yA - yB (the
+16-bit outputs) to the error sum of the A half's entry and yB - yA to that of the B half's entry. A statistics
+window is the time between setting and clearing STATS_ENABLE. Software clears entries by writing them.
+
+Decimation and stream
+~~~~~~~~~~~~~~~~~~~~~
+
+Only valid samples enter the decimator. With x[n] the averaged samples of one channel (I or Q), numbered from
+the adc domain's reset, and x[n] = 0 for n < 0:
+
+- CIC: y[n] = x[n] + 3 x[n-1] + 3 x[n-2] + x[n-3], and z[k] = y[2k + 1] (19 bits, exact). This is a
+  third-order CIC by two.
+- Half-band stages, each on the output of the one before: with u[n] the input samples numbered from the dsp
+  domain's reset (u[n] = 0 for n < 0), and coefficients h[j], j = 0 to N - 1:
+  v[k] = clamp(floor((sum over j of h[j] u[2k + 1 - j] + 2^16) / 2^17), -2^18, 2^18 - 1).
+- Stream: q = clamp(floor((w + 4) / 8), -32768, 32767) for each HB2 output w, so the DC gain from ``agc_*`` to
+  the stream is 1. ``m_axis_tdata`` = {Q, I}.
+
+The coefficients are integers in units of 2^-17, symmetric, with the center tap 2^16, every other tap zero and
+a sum of exactly 2^17. HB1 has HB1_TAPS taps (a design parameter, one of 23, 27, ..., 47) and HB2 its own fixed
+length. The coefficient values are listed in ``rtl/halfband_coefficients_pkg.sv``, which is generated by
+``model/halfband_design.py``. Every length meets these responses with the quantized coefficients:
+
+====== ======================== ========================= ==================
+Stage  Passband (input rate)    Stopband (input rate)     Attenuation
+====== ======================== ========================= ==================
+HB1    0 to 0.1, ripple 0.01 dB 0.4 to 0.5                80 dB or more
+HB2    0 to 0.2, ripple 0.01 dB 0.3 to 0.5                70 dB or more
+====== ======================== ========================= ==================
+
+At 1.2 GS/s in, one stream sample leaves every 8 adc_clk cycles (150 MS/s). The CIC state is kept across a stop
+and a start of the adc domain, and the half-band state across a stop and a start of the dsp domain.
+
+The stream port has a 4-entry buffer. A new sample that finds it full while ``m_axis_tready`` is low is dropped:
+DROP_COUNT counts it and STREAM_OVERFLOW is set. Nothing on the converter side ever waits for the stream.
+
+Registers
+---------
+
+Byte addresses on ``s_axil_awaddr`` and ``s_axil_araddr``, 32-bit words. Bits [1:0] of an address are ignored.
+Reserved bits read 0 and ignore writes.
+
+.. table:: Register map
+   :widths: 12 16 8 64
+
+   ======== ============== ====== ====================================================================
+   Address  Name           Domain Bits
+   ======== ============== ====== ====================================================================
+   0x000    DSP_CONTROL    dsp    [0] DSP_RUN, reset 0
+   0x004    DSP_STATUS     dsp    [0] DSP_STOPPED (read only). [1] STREAM_OVERFLOW, set on a dropped
+                                  stream sample; writing 1 clears it and DROP_COUNT.
+                                  [31:16] DROP_COUNT (read only), saturates at 65535
+   0x100    ADC_CONTROL    adc    [0] RUN, [1] ADAPT, [2] STATS_ENABLE, all reset 0
+   0x104    ADC_STATUS     adc    [0] ADC_STOPPED (read only). [1] STATS_IDLE (read only).
+                                  [2] FIFO_OVERFLOW, set when a decimated sample could not enter the
+                                  clock-crossing FIFO; writing 1 clears it
+   0x108    STEP           adc    [4:0] STEP, reset 12
+   0x10C    DITHER_DELAY   adc    [1:0] DITHER_DELAY, reset 0 (L = 2)
+   0x1000   Tables         adc    Entry e of lane l (0 IA, 1 IB, 2 QA, 3 QB) at 0x1000 + 0x400 l + 8 e:
+                                  word 0 is bits [31:0], word 1 (+4) bits [63:32]
+   0x2000   Statistics     adc    Same layout from 0x2000: word 0 error sum, word 1 occupancy
+   ======== ============== ====== ====================================================================
+
+Every other address completes with SLVERR, reads 0 and changes nothing. A write whose WSTRB is not 4'b1111
+completes with SLVERR and changes nothing.
+
+A 64-bit entry is written as two words, word 0 first. The write of word 0 is kept in a staging register (one
+for the tables, one for the statistics) and changes no entry. The write of word 1 commits word 1 and the staged
+word 0 to the entry that word 1 addresses. A read of either word reads the entry from its memory. The staging
+registers reset to 0.
+
+Access rules
+~~~~~~~~~~~~
+
+============================ ================================================================================
+Target                       Completes with OKAY only while
+============================ ================================================================================
+DSP_CONTROL, DSP_STATUS      always
+ADC registers (0x100-0x10C)  the adc domain and the access bridge are out of reset
+Table entry                  ADC_STOPPED is 1
+Statistics entry             STATS_IDLE is 1
+============================ ================================================================================
+
+An access that breaks its rule completes with SLVERR, reads 0 and changes nothing.
+
+Run, stop and drain
+~~~~~~~~~~~~~~~~~~~
+
+Each fast domain has a run bit. After reset both are 0 and both domains are stopped (ADC_STOPPED and
+DSP_STOPPED are 1), with their clocks gated off.
+
+- adc start: writing RUN = 1 while stopped opens the adc clock. ADC_STOPPED clears at once. The dither restarts
+  from where it stopped. The first valid sample is the one that the converter launches L cycles after the first
+  dither of the run, so that every valid sample has a previous sample to difference against and carries the
+  dither that the converter really applied.
+- adc stop: writing RUN = 0 while running marks every following sample invalid at the counter capture. The
+  samples already inside finish their table and statistics updates, their CIC steps and their FIFO writes. Then
+  the adc clock is gated off and ADC_STOPPED sets. RUN = 1 written during this drain takes effect once the drain
+  has completed.
+- dsp start and stop work the same way with DSP_RUN. While the dsp domain is stopped, samples that arrive from
+  the adc domain are discarded, so the crossing never backs up. A stream sample that is waiting for TREADY when
+  the domain stops is still delivered.
+- STATS_IDLE is 1 while STATS_ENABLE is 0 and every statistics update of the window has landed.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================== ===============================================================
+Case                                            Outcome
+=============================================== ===============================================================
+AXI write of a table entry while calibration    SLVERR, no change: tables are reachable only while stopped,
+runs                                            so an LMS write-back and an AXI write never meet
+AXI access to a table right after RUN = 0       SLVERR until ADC_STOPPED is 1, then OKAY
+AXI access to statistics while the window is    SLVERR; after STATS_ENABLE = 0, SLVERR until STATS_IDLE is 1
+open or draining
+RUN = 0 and an entry in flight in the loop      The entry's write-back lands during the drain, before
+                                                ADC_STOPPED is 1, so it never overwrites a word loaded later
+AXI read and write presented in the same cycle  The write is served first, then the read
+A second AXI access while one is in progress    Not accepted (AWREADY, WREADY, ARREADY low) until the response
+                                                of the first has been taken
+Two AXI writes to word 0 without a word 1       The later word 0 replaces the staged one
+Word 1 written for another entry than word 0    Committed to the entry of word 1, with the staged word 0
+=============================================== ===============================================================
+
+AXI4-Lite handling: AWREADY and WREADY rise together, for one cycle, when AWVALID and WVALID are both high and
+no access is in progress. ARREADY rises likewise for a read. BVALID and RVALID stay high until BREADY and
+RREADY.
+
+Resets
+------
+
+``adc_rst_n``, ``dsp_rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each domain synchronizes its
+own reset (asserted at once, released on its clock) and synchronizes it once more for its logic, so both edges
+of the reset that the logic sees are synchronous. No port accepts a transfer while the logic behind it is in
+reset: AWREADY, WREADY, ARREADY, BVALID and RVALID are low while the axi domain is in reset, ``m_axis_tvalid``
+is low while the dsp domain is in reset, and samples on the converter ports are ignored while the adc domain is
+in reset.
+
+================= ======================================================================================
+Reset alone       Effect
+================= ======================================================================================
+``adc_rst_n``     adc registers to their reset values (RUN = 0, so the adc domain is stopped after it),
+                  dither LFSRs reseeded, CIC cleared. Table and statistics memories keep their contents.
+                  The clock-crossing FIFO and the access bridge are reset as a whole (both ends). An AXI
+                  access that was in the bridge completes with SLVERR, and a write may or may not have
+                  taken effect. The dsp and axi domains carry on, and the stream resumes after a start.
+``dsp_rst_n``     DSP_RUN = 0, half-bands and stream buffer emptied, DSP_STATUS cleared, FIFO reset as a
+                  whole. The adc and axi domains carry on.
+``axi_rst_n``     The AXI4-Lite port and the access bridge are reset (both ends). The adc and dsp domains
+                  carry on with their registers unchanged.
+================= ======================================================================================
+
+Minimum reset lengths are given in ``plan.rst`` together with their derivation.
+
+Test modes
+----------
+
+========= ============ ========== ==================================================================
+Mode      ``scan_mode`` ``scan_en`` Clocks
+========= ============ ========== ==================================================================
+func      0            0          adc_clk, dsp_clk, axi_clk
+shift     1            1          scan_clk everywhere
+capture   1            0          Exactly two pulses of adc_clk and of dsp_clk, one functional period
+                                  apart, after scan_en falls; axi logic on scan_clk
+========= ============ ========== ==================================================================
+
+Each of the sixteen chains stays inside one clock domain. ``scan_mode`` and ``scan_en`` may change only while
+``scan_clk`` is low.

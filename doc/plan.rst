@@ -1,0 +1,258 @@
+rancagua_adc design plan
+========================
+
+rancagua_adc is the digital back end of one antenna path's ring-oscillator ADC. The receiver carries four of
+them. Each takes four sub-ADC samples per adc_clk cycle at 1.2 GHz, corrects them through tuning-curve tables
+that calibrate themselves in the background, averages the halves of each pair and decimates the result by eight
+onto AXI4-Stream. It is one flat block in ASAP7, named ``rancagua_adc`` at every level. What the ports and
+registers do is specified in ``interface.rst``. This page explains how the block is built and derives its main
+sizes and margins.
+
+Data flow
+---------
+
+Each sub-ADC (IA, IB, QA, QB) has its own lane. The two lanes of a pair (I or Q) run in lockstep, because the
+split error of a pair updates both tables.
+
+.. table:: Units
+   :widths: 22 10 8 60
+
+   ======================== ========== ====== =====================================================
+   Module                   Clock      Copies Job
+   ======================== ========== ====== =====================================================
+   ``counter_capture``      adc        4      45 counter bits, first flop on the falling edge, second
+                                              on the rising edge
+   ``front_end``            adc        4      Gray to binary, increment modulo 8, sum of 15 increments
+                                              into the 7-bit code
+   ``dither_gen``           adc        1      Two LFSRs, port registers, delay line that aligns each
+                                              half's dither with its code
+   ``tuning_correction``    adc        4      Table read, y = O - S d, and the table's read-modify-write
+                                              loop with forwarding
+   ``split_pair``           adc        2      Split error, LMS step, averaged sample and ``agc_*``
+                                              register
+   ``code_statistics``      adc        4      Occupancy and error sum per code, read-modify-write
+   ``cic_decimator``        adc        1      Third-order CIC by two on I and Q
+   ``sample_fifo``          adc to dsp 1      Gray-pointer FIFO, 8 words of 38 bits, joint reset
+   ``halfband_decimator``   dsp        2      HB1 (``HB1_TAPS``) then HB2, each by two
+   ``stream_out``           dsp        1      AXI4-Stream master, 4-entry buffer, drop count
+   ``axil_regs``            axi        1      AXI4-Lite slave, dsp registers, requests to the bridge
+   ``access_bridge``        axi to adc 1      Four-phase request and acknowledge, joint reset, abort
+   ``adc_registers``        adc        1      adc registers, staging words, memory access engine
+   ``run_control``          adc, dsp   2      Run, drain, gate enables, stopped status, sample valid
+   ``clock_controller``     adc, dsp   2      Pulse gate and clock switch for scan
+   ``ram_1r1w_128x64``                 8      Wrapper of ``fakeregfile_128x64``
+   ``clock_gate``                             Wrapper of the ICG cell
+   ``clock_mux``                              Wrapper of the NAND2 clock switch
+   ``sync_bit``                               Two-flop synchronizer
+   ``reset_sync``                             Reset synchronizer
+   ======================== ========== ====== =====================================================
+
+The rates are 1.2 GS/s per lane and after averaging, 600 MS/s after the CIC, 300 MS/s after HB1 and 150 MS/s
+after HB2. One stream beat therefore leaves every 8 adc_clk cycles, or every 6.67 dsp_clk cycles on average.
+Nothing on the converter side can stall.
+
+Lane pipeline
+-------------
+
+The converter launches sample m on edge m of its own copy of adc_clk. The table below follows that sample
+through its lane. T is the edge that registers its code.
+
+=========== ==================================================== =====================
+Edge        Register                                             Unit
+=========== ==================================================== =====================
+m + 0.5     Capture stage 1 (falling edge)                       counter_capture
+m + 1       Capture stage 2                                      counter_capture
+m + 2       Binary counts and increments                         front_end
+m + 3 = T   Code and valid bit                                   front_end
+T + 1       Table and statistics memories read entry c           tuning_correction
+T + 2       Travelling copy of the entry                         tuning_correction
+T + 3       y_full                                               tuning_correction
+T + 4       Split error and averaged sample                      split_pair
+T + 5       ``agc_*`` port registers, LMS step D                 split_pair
+T + 6       Write-back register (offset + D)                     tuning_correction
+T + 7       Table memory writes the new entry                    tuning_correction
+=========== ==================================================== =====================
+
+The latency from the converter's launch to ``agc_*`` is therefore 8 cycles, inside the limit of 12 that the
+fast gain control sets.
+
+The table loop
+~~~~~~~~~~~~~~
+
+The memory is 1R1W with both ports busy on every sample, and the entry that a sample reads may be written by
+any of the four samples ahead of it. The read is registered one cycle after the memory's read edge, and from
+then on the entry travels with its sample. Every write to the same entry that lands from the read edge onward
+replaces the travelling copy. The write that lands on the read edge itself is the one that is easy to miss,
+because the memory returns the old word there, so on that edge the copy takes the written word instead of the
+read data. At the write-back stage the current value is the travelling copy or, when the previous sample wrote
+the same entry, the word just computed. The address compare is registered one cycle earlier, so the one-cycle
+loop holds only a 2:1 select and a 32-bit adder. The loop distance is five samples (the write of sample n - 5
+lands on the edge that registers sample n's copy), and the correction uses the copy after forwarding, never the
+raw memory data of a colliding read.
+
+Our memory model returns unknown data for a read of the entry that is written on the same edge, because nothing
+in the memory's description promises the old word. The forwarding above makes that data unused.
+
+The statistics loop uses the same scheme. Its step happens at T + 5, when the split error is known.
+
+Clocks
+------
+
+=========== =========== ============== ==========================================================
+Clock       Period      Uncertainty    Source
+=========== =========== ============== ==========================================================
+adc_clk     833.3 ps    25 ps setup,   Forwarded by the converter, which launches on its own copy
+                        8 ps hold
+dsp_clk     1000 ps     30 ps, 8 ps    Chip PLL, asynchronous to adc_clk
+axi_clk     2000 ps     60 ps, 8 ps    Chip PLL, rising edges aligned with dsp_clk
+scan_clk    10000 ps    300 ps, 8 ps   Tester
+=========== =========== ============== ==========================================================
+
+Each fast domain's clock passes through the same chain of cells from its port:
+
+#. ``clock_controller``: the pulse gate (an ICG on the port clock) and then the clock switch (two NAND2 gates
+   and an inverter, since ASAP7 has no clock multiplexer), which selects scan_clk in shift. The controller's
+   own state, a scan_en synchronizer and a pulse counter, runs on the port clock ahead of the switch. It is not
+   scanned and it is cleared while scan_en is high, so a shift pattern can never load it.
+#. The ungated branch (``adc_ctrl_clk``, ``dsp_ctrl_clk``): reset synchronizers, run control, the gate enable
+   registers, both ends of the crossings, the adc registers and the stream port.
+#. The root ``clock_gate``, whose enable comes from a register on the ungated branch next to it. It is held open
+   while the domain's reset is asserted, so that the synchronous reset reaches every register behind it.
+#. In the adc domain a second gate clocks the eight memories. It is open while the lanes run or drain, while an
+   AXI access is in progress, and during reset.
+
+axi_clk passes a static ``clock_mux`` that selects scan_clk under scan_mode. dsp_clk and axi_clk are timed as
+related clocks. The two asynchronous crossings are the sample FIFO (adc to dsp) and the access bridge (axi to
+adc). Each is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Crossings
+~~~~~~~~~
+
+The FIFO pointers are 4-bit Gray counts, so a pointer that is sampled while it changes is read either as its old
+or as its new value, and the reader can never see more words than were written (the article "Metastability in
+silicon", in its answer on multi-bit counters: Gray coding makes the worst case off by one). Each pointer bit
+passes a two-flop synchronizer (the course video "Metastability & Synchronizers", section "Synchronizer on an
+Asynchronous Button"). The word itself is held in flops of the write domain and read through a multiplexer once
+its pointer has arrived, so it is stable when it is sampled.
+
+The access bridge holds its address, data and direction stable from the request until the acknowledge has been
+seen, and both handshake bits pass two-flop synchronizers (the handshake protocol that the same answer of the
+article names for arbitrary data). One access is outstanding at a time.
+
+Metastability at the counter capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The converter samples free-running counters, so some capture flop sees its data change inside its window on
+most cycles. The first capture flop of each bit runs on the falling edge, and its output has half a period, less
+its own clock-to-output and the second flop's setup, to resolve before the rising edge samples it: t_res = 417 -
+about 60 - about 30 = about 327 ps at the slow corner. The upset rate follows the estimate of the lecture
+"Hardware Modeling: Metastability" (section "MTBU Estimation"): UR = lambda_in x (T_W / T_clk) x exp(-t_res /
+tau_C). With 60 counters changing at most 7 times per sample each (lambda_in up to 5 x 10^11 per second for the
+block), T_clk = 833 ps and T_W taken equal to tau_C, the rate depends almost entirely on tau_C:
+
+======== =========================== =====================
+tau_C    Upsets per second (block)   Mean time between
+======== =========================== =====================
+30 ps    about 3 x 10^5              about 3 us
+10 ps    about 4 x 10^-5             about 7 hours
+6 ps     about 8 x 10^-15            about 4 million years
+======== =========================== =====================
+
+The article quotes about 30 ps for 28 nm flops. The ASAP7 kit gives no figure for its flops, so the estimate
+stays open until tau_C and T_W of the capture flop are measured from the kit's transistor models. A counter bit
+that resolves late but within the window moves its Gray count by one step, so the code is off by one count and
+never by more. The synchronizers of the two crossings give a full destination period to resolve and toggle far
+less often.
+
+Resets
+------
+
+The three resets are asynchronous, active low, one per domain. ``reset_sync`` gives each domain a reset that is
+asserted at once and released on the domain's clock (used only by the gate enables), and one more flop gives
+the reset that every register uses. The second stage matters: an asynchronously asserted reset that feeds
+registers as synchronous data can reach some bits of a write address in one cycle and the rest in the next, so
+that a table word is written to a wrong entry. With both edges synchronous, every register leaves and enters
+reset on the same edge. No ASAP7 scan flop has an asynchronous reset, so datapath registers use the
+synchronous reset anyway.
+
+Each crossing is reset as a whole. A reset on either side is synchronized into the other side. The reading end
+enters reset first, the writing end clears its pointer or handshake only after it has seen the reader in reset,
+the reader is released only after it has seen the writer in reset and its own cause has gone, and the writer is
+released last. No pointer or handshake flop therefore changes while the other end is looking at it.
+
+Modes
+-----
+
+=========== ============ ========== ========================= ========== =======================
+Mode        scan_mode    scan_en    adc and dsp domains       axi domain Between domains
+=========== ============ ========== ========================= ========== =======================
+func        0            0          functional clocks         axi_clk    crossings bounded
+shift       1            1          scan_clk                  scan_clk   chains never cross
+capture     1            0          two pulses at full rate   scan_clk   not captured
+=========== ============ ========== ========================= ========== =======================
+
+Floorplan
+---------
+
+The lanes occupy four horizontal bands, from north to south IA, IB, QA and QB, so that each pair's average sits
+at the boundary between its two bands. The counter inputs of each lane enter on the west edge inside its band,
+and the dither and tap pins sit at mid-height. The eight memories form one column at about 40% of the width
+from the west edge. In each band the table memory has its pins facing west toward its correction logic, and
+the statistics memory stands beside it, mirrored, with its pins facing east toward the statistics logic.
+Signals cross the column on M6, which the memories leave free. East of the column lie the CIC at mid-height and
+the sample FIFO at the boundary of the two fast domains, then HB1, HB2 and the stream port along the east edge,
+with the register port and the bridge's axi end beside them. The stream, AXI and dsp clock pins are on the east
+edge, scan on the south edge.
+
+Signals route on M1 to M7 and power on M8 and M9, with M1 rails and via stacks to an M8/M9 mesh that also reaches
+the memories' M4 supply pins.
+
+Timing budgets
+--------------
+
+Converter capture
+~~~~~~~~~~~~~~~~~
+
+The converter and the gain-control ports are timed from the adc_clk pin, because the converter launches and
+captures on its own copy of adc_clk and our insertion delay is not hidden from it. With a rising-edge capture,
+hold at the fast corner would need the data, which may change 40 ps after the pin edge, to arrive after a
+capture clock at about 180 ps, so about 150 ps of delay cells on every one of 180 bits. The first capture flop
+therefore runs on the falling edge. Setup at the slow corner then has 417 ps + insertion - 330 ps - about 50 ps
+of flop and uncertainty, positive for any insertion, and hold has half a period of margin.
+
+Output ports and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cnv_dither_*`` and ``agc_*`` must be valid 375 ps before the next pin edge, so with 25 ps of uncertainty and
+5% OCV: 1.05 x (insertion + clock to output + port buffer) <= 833 - 375 - 25 = 433 ps. With about 65 ps of clock
+to output and 42 ps of port buffer at the slow corner, the insertion delay must stay under about 300 ps. In LVT
+the pin buffer, clock switch, pulse gate and root gate alone take about 160 ps and four tree levels another
+150 ps, so the whole adc_clk and dsp_clk paths from the pin to the leaf buffers are SLVT (about 255 ps without
+wires). The budget at the slow corner is 130 ps from the pin to the root gate output and 140 ps for the tree,
+270 ps in func and 320 ps in shift, where scan_clk comes from the south edge. The output flops of
+``cnv_dither_*`` and ``agc_*`` and their port buffers are SLVT and sit at their pins. The limit for skew is 80 ps
+and for insertion 350 ps in every mode, controller and gates included.
+
+Stages
+~~~~~~
+
+At the slow corner with 5% OCV an adc_clk stage has 833 - 25 - about 80 (clock to output) - about 30 (setup),
+about 700 ps, for logic and wires. The table and statistics loops, the front end's adder tree and the CIC
+integrators are the longest.
+
+Power
+-----
+
+The idle figure (both fast clocks running, both domains stopped) must stay below 15% of the standard-cell power
+of the sustained workload. Idle, only the ungated branches toggle: reset synchronizers, run control, the
+crossing endpoints and synchronizers, the adc registers and the stream port, a few hundred flops against the
+tens of thousands behind the root gates. The memories' own power is not standard-cell power. For the grid the
+limits file holds 3 mW for each memory (the table memories' figure, since both kinds are one master), and M9
+straps of each net no more than 30 um apart keep the static drop under 3%.
+
+Test
+----
+
+Every flop is a scan flop except the reset synchronizers' asynchronous flops, the clock controllers' state and
+the memories. Sixteen chains each stay inside one clock domain, with the falling-edge flops first in a chain.
+Scan flops are swapped in by script after the floorplan and stitched by location after global placement.
