@@ -217,9 +217,9 @@ Access rules
 ============================ ================================================================================
 Target                       Completes with OKAY only while
 ============================ ================================================================================
-DSP_CONTROL, DSP_STATUS      always
+DSP_CONTROL, DSP_STATUS      the dsp domain is out of reset
 ADC registers (0x100-0x10C)  the adc domain and the access bridge are out of reset
-Table entry                  ADC_STOPPED is 1
+Table entry                  ADC_STOPPED is 1 and RUN is 0
 Statistics entry             STATS_IDLE is 1
 ============================ ================================================================================
 
@@ -264,9 +264,9 @@ Two AXI writes to word 0 without a word 1       The later word 0 replaces the st
 Word 1 written for another entry than word 0    Committed to the entry of word 1, with the staged word 0
 =============================================== ===============================================================
 
-AXI4-Lite handling: AWREADY and WREADY rise together, for one cycle, when AWVALID and WVALID are both high and
-no access is in progress. ARREADY rises likewise for a read. BVALID and RVALID stay high until BREADY and
-RREADY.
+AXI4-Lite handling: AWREADY and WREADY rise together, for one cycle, in the cycle after AWVALID and WVALID are
+both seen high with no access in progress. ARREADY rises likewise for a read. BVALID and RVALID stay high until
+BREADY and RREADY. All five are registered and are low while the axi domain is in reset.
 
 Resets
 ------
