@@ -5,7 +5,7 @@
 // through its clock controller and root gate, and the tables and statistics sit behind a macro
 // gate. AXI4-Lite reaches the dsp registers directly and the adc side through the access bridge.
 module rancagua_adc #(
-  parameter int HB1_TAPS = 31
+  parameter int HB1_TAPS = 47
 ) (
   input  logic        adc_clk,
   input  logic        adc_rst_n,

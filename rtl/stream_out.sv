@@ -1,8 +1,8 @@
 // AXI4-Stream output of the decimated samples
 //
-// Each 19-bit sample pair is rounded to 16 bits and queued in a four-entry skid
-// buffer whose head drives the stream directly. A sample that finds the buffer full
-// is dropped and counted, and the count saturates.
+// Each 19-bit sample pair is rounded to 16 bits and queued in a four-entry buffer: a head
+// register that drives the stream and three spare entries behind it. A sample that finds all
+// four full, with no beat leaving in that cycle, is dropped and counted, and the count saturates.
 
 module stream_out (
   input  logic        clk,
@@ -18,17 +18,22 @@ module stream_out (
   input  logic        clear_overflow
 );
 
-  localparam int DEPTH = 4;
+  localparam int SPARE = 3;
 
-  logic [15:0]      rounded [2];
-  logic [31:0]      word;
-  logic [31:0]      entry [DEPTH];
-  logic [DEPTH-1:0] entry_valid;
-  logic [31:0]      shifted [DEPTH];
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] load;
-  logic             pop;
-  logic             drop;
+  logic [15:0] rounded [2];
+  logic [31:0] word;
+  logic [31:0] head;
+  logic        head_valid;
+  logic [31:0] spare [SPARE];
+  logic [1:0]  spare_count;
+  logic [1:0]  read_index;
+  logic [1:0]  write_index;
+  logic        pop;
+  logic        head_free;
+  logic        take_spare;
+  logic        take_word;
+  logic        store_word;
+  logic        drop;
 
   // Round to 16 bits
   always_comb begin
@@ -48,39 +53,48 @@ module stream_out (
 
   assign word = {rounded[1], rounded[0]};
 
-  // Skid buffer, head at entry 0
-  assign pop = entry_valid[0] & m_axis_tready;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      shifted[i] = pop ? entry[i+1] : entry[i];
-    end
-    shifted[DEPTH-1] = entry[DEPTH-1];
-    shifted_valid = pop ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
-    for (int i = 0; i < DEPTH; i++) begin
-      load[i] = in_valid & ~shifted_valid[i] & ((i == 0) || shifted_valid[i-1]);
-    end
-  end
-
-  assign drop = in_valid & shifted_valid[DEPTH-1];
+  // Head register and three spare entries
+  // TREADY arrives late in the cycle, so it only enables the head register and steps the
+  // read index. Which word refills the head is decided from registered state alone.
+  assign pop = head_valid & m_axis_tready;
+  assign head_free = ~head_valid | m_axis_tready;
+  assign take_spare = head_free & (spare_count != 2'd0);
+  assign take_word = head_free & (spare_count == 2'd0) & in_valid;
+  assign store_word = in_valid & ~take_word & ((spare_count != 2'(SPARE)) | take_spare);
+  assign drop = in_valid & ~take_word & ~store_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
+      head_valid <= 1'b0;
+      spare_count <= '0;
+      read_index <= '0;
+      write_index <= '0;
     end else begin
-      entry_valid <= shifted_valid | load;
+      if (head_free) begin
+        head_valid <= take_spare | take_word;
+      end
+      if (take_spare) begin
+        read_index <= (read_index == 2'(SPARE - 1)) ? 2'd0 : read_index + 2'd1;
+      end
+      if (store_word) begin
+        write_index <= (write_index == 2'(SPARE - 1)) ? 2'd0 : write_index + 2'd1;
+      end
+      spare_count <= spare_count + 2'(store_word) - 2'(take_spare);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry[i] <= load[i] ? word : shifted[i];
+    if (head_free) begin
+      head <= (spare_count != 2'd0) ? spare[read_index] : word;
+    end
+    if (store_word) begin
+      spare[write_index] <= word;
     end
   end
 
-  // tvalid is forced low from the first reset cycle, before the entries have cleared
-  assign m_axis_tdata = entry[0];
-  assign m_axis_tvalid = entry_valid[0] & ~reset;
+  // tvalid is forced low from the first reset cycle, before the head has cleared
+  assign m_axis_tdata = head;
+  assign m_axis_tvalid = head_valid & ~reset;
 
   // Drop count and sticky overflow
   always_ff @(posedge clk) begin
