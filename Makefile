@@ -1,0 +1,95 @@
+# rancagua_adc: synthesis, layout and sign-off
+
+DESIGN := rancagua_adc
+export DESIGN
+
+include tools/tools.mk
+
+# Layout settings passed to the stage scripts
+export NETLIST ?= $(SYNTH_NETLIST)
+export FLOW_SDC ?= constraints/flow.sdc
+export RESULT_DIR ?= build/$(DESIGN)
+export PLATFORM_DIR
+LOG_DIR := $(RESULT_DIR)/logs
+STAMP_DIR := $(RESULT_DIR)/stamps
+GDS_MERGE ?= klayout
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+
+# Content stamps
+# A stage runs again only when the content of one of its inputs changes. Each stamp
+# holds the checksums of the inputs and is rewritten only when they differ, so a
+# checkout laid anew, with new dates on every file, redoes nothing.
+define content_stamp
+$(STAMP_DIR)/$(1).md5: FORCE $(3)
+	@mkdir -p $(STAMP_DIR)
+	@{ md5sum $(2); echo "$(NETLIST) $(FLOW_SDC) $(PNR_THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Layout stages: name, script, inputs beyond the common ones
+define layout_stage
+$(eval $(call content_stamp,$(1),$(2) $(FLOW_COMMON) $(3),$(3)))
+$(RESULT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).md5
+	@mkdir -p $(LOG_DIR)
+	@echo "layout: $(1)"
+	@/usr/bin/time -f "$(1): %e s wall, %M KB peak" -o $(LOG_DIR)/$(1).time \
+	  $(PNR) $(2) > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; false)
+	@cat $(LOG_DIR)/$(1).time
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(RESULT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(RESULT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(RESULT_DIR)/3_scan.odb))
+$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/4_place.odb))
+$(eval $(call layout_stage,6_cts,flow/cts.tcl,$(RESULT_DIR)/5_stitch.odb))
+$(eval $(call layout_stage,7_route,flow/route.tcl,$(RESULT_DIR)/6_cts.odb))
+$(eval $(call layout_stage,8_eco,flow/eco.tcl,$(RESULT_DIR)/7_route.odb))
+$(eval $(call layout_stage,9_final,flow/final.tcl,$(RESULT_DIR)/8_eco.odb))
+
+.PHONY: floorplan pdn scan place stitch cts route eco final gds ci-flow signoff check-floorplan clock-report FORCE
+FORCE:
+
+floorplan: $(RESULT_DIR)/1_floorplan.odb
+pdn: $(RESULT_DIR)/2_pdn.odb
+scan: $(RESULT_DIR)/3_scan.odb
+place: $(RESULT_DIR)/4_place.odb
+stitch: $(RESULT_DIR)/5_stitch.odb
+cts: $(RESULT_DIR)/6_cts.odb
+route: $(RESULT_DIR)/7_route.odb
+eco: $(RESULT_DIR)/8_eco.odb
+final: $(RESULT_DIR)/9_final.odb
+
+# Checks of our own
+check-floorplan: $(RESULT_DIR)/5_stitch.odb
+	$(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_floorplan.log; exit $$status
+
+clock-report: $(RESULT_DIR)/6_cts.odb
+	$(PNR) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|domain|adc|dsp)" $(LOG_DIR)/clock_report.log; exit $$status
+
+# CI: through global placement and the scan stitch
+ci-flow: check-floorplan
+
+# GDS: the routed DEF merged with the cells' layout
+$(RESULT_DIR)/$(DESIGN).gds: $(RESULT_DIR)/9_final.odb
+	GDS_ALLOW_EMPTY='fake.*' $(GDS_MERGE) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(RESULT_DIR)/9_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd tech_file=$(RESULT_DIR)/klayout.lyt -rd layer_map= \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+
+LAYOUT_LEFS := $(addprefix $(abspath $(PLATFORM_DIR))/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef)
+
+# The kit's technology file names its LEF relative to the DEF, so a copy names them all in full
+$(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
+
+signoff: gds
+	signoff run signoff/$(DESIGN).toml
