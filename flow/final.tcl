@@ -24,6 +24,3 @@ write_sdc $result_dir/$design_name.sdc
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result_dir/$design_name.spef
-report_worst_slack -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_power >> $report

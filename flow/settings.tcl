@@ -102,6 +102,11 @@ set fast_domains      {adc_clk dsp_clk}
 # Routing and repair
 set hold_margin   10
 set setup_margin  0
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-  DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill of every threshold flavour, since the placer fills each implant region with its own
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -7,8 +7,8 @@ related_clocks = [["dsp_clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/rancagua_adc.v"
-def = "build/final/rancagua_adc.def"
-gds = "build/final/rancagua_adc.gds"
+def = "build/rancagua_adc/9_final.def"
+gds = "build/rancagua_adc/rancagua_adc.gds"
 
 # modes, named as in the SDC files
 [[mode]]
