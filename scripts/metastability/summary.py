@@ -119,22 +119,65 @@ def budget(corner):
 
 # upset rate
 
-def window(result):
-    """T_W for both sides of the balance point, referred to the nominal clock-to-output."""
+def window(result, tau):
+    """T_W for both sides of the balance point, referred to the nominal clock-to-output.
+
+    The line of slope tau goes through the deepest capture point of the fit
+    range, because the tail beyond it follows the regeneration constant.
+    """
+    offset, delay = result["fit"]["capture"]["deepest"]
+    return 2 * offset * math.exp((delay - result["nominal_tcq"]) / tau)
+
+
+def slope_window(result):
     capture = result["fit"]["capture"]
-    tau = capture["tau"]
-    one_side = math.exp((capture["intercept"] - result["nominal_tcq"]) / tau)
-    return tau, 2 * one_side
+    return 2 * math.exp((capture["intercept"] - result["nominal_tcq"]) / capture["tau"])
+
+
+def upset_rate(edges, t_res):
+    return sum(EVENT_RATE / 2 * e["t_w_ps"] / (PERIOD * 1e12) * math.exp(-t_res / e["tau_ps"])
+               for e in edges.values())
+
+
+def report(rows):
+    lines = ["| corner | D edge | tau_C growth (ps) | T_W (ps) | tau_C slope (ps) | T_W slope (ps) | tau miss side (ps) | dt0 (ps) | t_cq sim (ps) | fit range (s) | points | max residual (ps) |",
+             "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
+    for row in rows:
+        for edge, e in row["edges"].items():
+            miss = f"{e['tau_miss_ps']:.2f}" if e["tau_miss_ps"] else "n/a"
+            lines.append(f"| {row['corner']} | {edge} | {e['tau_ps']:.2f} | {e['t_w_ps']:.3g} | "
+                         f"{e['tau_slope_ps']:.2f} | {e['t_w_slope_ps']:.3g} | {miss} | "
+                         f"{e['balance_ps']:.4f} | {e['nominal_tcq_ps']:.1f} | "
+                         f"{e['range'][0]:.0e} to {e['range'][1]:.0e} | {e['fit_points']} | "
+                         f"{e['residual_ps']:.2f} |")
+    lines += ["", "| corner | t_cq lib (ps) | t_su lib (ps) | t_res (ps) | UR (1/s) | MTBU | MTBU, tau_C +5% | MTBU, t_cq from sim | MTBU, slope fit |",
+              "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
+    for row in rows:
+        b = row["budget"]
+        lines.append(f"| {row['corner']} | {b['tcq_ps']:.1f} | {b['setup_time_ps']:.1f} | "
+                     f"{b['t_res_ps']:.1f} | {row['upset_rate']:.3g} | {duration(row['mtbu_s'])} | "
+                     f"{duration(row['mtbu_slow_tau_s'])} | {duration(row['mtbu_sim_tcq_s'])} | "
+                     f"{duration(row['mtbu_slope_s'])} |")
+    return "\n".join(lines) + "\n"
+
+
+def duration(seconds):
+    if seconds > YEAR:
+        return f"{seconds / YEAR:.3g} years"
+    if seconds > 86400:
+        return f"{seconds / 86400:.3g} days"
+    return f"{seconds:.3g} s"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path("build/metastability"))
     parser.add_argument("--cell", default="DFFLQNx1_ASAP7_75t_SL")
+    parser.add_argument("--corner", nargs="+", default=["ss", "tt"], choices=sorted(LIBS))
     args = parser.parse_args()
 
     rows = []
-    for corner in ("ss", "tt"):
+    for corner in args.corner:
         times = budget(corner)
         edges = {}
         for edge in ("rise", "fall"):
@@ -143,22 +186,33 @@ def main():
                 print(f"FAIL missing {path}", file=sys.stderr)
                 return 1
             result = json.loads(path.read_text())
-            tau, width = window(result)
-            edges[edge] = {"tau_ps": tau * 1e12, "t_w_ps": width * 1e12,
-                           "tau_miss_ps": result["fit"]["miss"]["tau"] * 1e12,
+            tau = result["growth"]["tau"]
+            capture = result["fit"]["capture"]
+            edges[edge] = {"tau_ps": tau * 1e12, "t_w_ps": window(result, tau) * 1e12,
+                           "tau_slope_ps": capture["tau"] * 1e12,
+                           "t_w_slope_ps": slope_window(result) * 1e12,
+                           "tau_miss_ps": result["fit"]["miss"].get("tau", 0) * 1e12,
                            "nominal_tcq_ps": result["nominal_tcq"] * 1e12,
                            "balance_ps": result["balance"] * 1e12,
-                           "residual_ps": result["fit"]["capture"]["max_residual"] * 1e12,
-                           "fit_points": result["fit"]["capture"]["points"]}
-        t_res = times["t_res_ps"] * 1e-12
-        rate = sum(EVENT_RATE / 2 * e["t_w_ps"] * 1e-12 / PERIOD * math.exp(-t_res / (e["tau_ps"] * 1e-12))
-                   for e in edges.values())
+                           "residual_ps": capture["max_residual"] * 1e12,
+                           "fit_points": capture["points"], "range": capture["range"],
+                           "anchor_excess_ps": (capture["deepest"][1] - result["nominal_tcq"]) * 1e12}
+        t_res = times["t_res_ps"]
+        rate = upset_rate(edges, t_res)
+        slow = {k: dict(e, tau_ps=1.05 * e["tau_ps"],
+                        t_w_ps=e["t_w_ps"] * math.exp(e["anchor_excess_ps"] / (1.05 * e["tau_ps"])
+                                                      - e["anchor_excess_ps"] / e["tau_ps"]))
+                for k, e in edges.items()}
+        slope = {k: dict(e, tau_ps=e["tau_slope_ps"], t_w_ps=e["t_w_slope_ps"]) for k, e in edges.items()}
+        sim_tcq = max(e["nominal_tcq_ps"] for e in edges.values())
+        rate_sim = upset_rate(edges, PERIOD * 1e12 / 2 - sim_tcq - times["setup_time_ps"])
         rows.append({"corner": corner, "budget": times, "edges": edges, "upset_rate": rate,
-                     "mtbu_s": 1 / rate if rate > 0 else math.inf})
+                     "mtbu_s": 1 / rate, "mtbu_slow_tau_s": 1 / upset_rate(slow, t_res),
+                     "mtbu_sim_tcq_s": 1 / rate_sim, "mtbu_slope_s": 1 / upset_rate(slope, t_res)})
 
     (args.out / "summary.json").write_text(json.dumps(rows, indent=1))
-    for row in rows:
-        print(json.dumps(row, indent=1))
+    (args.out / "upset_rate.md").write_text(report(rows))
+    print(report(rows))
     return 0
 
 
