@@ -75,3 +75,14 @@ tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# ---------------------------------------------------------------------------
+# CI: equivalence of the stitched netlist
+# The top Makefile names this step through CI_EQUIVALENCE_STEP and writes the netlist
+# (STITCHED_NETLIST, target stitched-netlist). The inner make takes that netlist as it
+# stands and never goes back to the layout.
+CI_EQUIVALENCE_STEP := eqcheck
+
+.PHONY: ci-eqcheck
+ci-eqcheck: stitched-netlist
+	$(MAKE) --no-print-directory -o $(STITCHED_NETLIST) eqcheck EQ_NETLIST=$(STITCHED_NETLIST)
