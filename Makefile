@@ -66,12 +66,71 @@ check-floorplan: $(RESULT_DIR)/5_stitch.odb
 	$(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_floorplan.log; exit $$status
 
+check-placed: $(RESULT_DIR)/5_stitch.odb
+	$(PNR) scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_placed.log; exit $$status
+
 clock-report: $(RESULT_DIR)/6_cts.odb
 	$(PNR) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|domain|adc|dsp)" $(LOG_DIR)/clock_report.log; exit $$status
 
-# CI: through global placement and the scan stitch
-ci-flow: check-floorplan
+# Continuous integration
+# Steps joined by a comma run side by side, at most two at once, and every step runs
+# even when an earlier one failed. The equivalence step's name comes from tools/tools.mk.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_SIGNOFF_DIR := build/signoff-ci
+CI_LOG_DIR := build/ci
+CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early
+STITCHED_NETLIST := $(RESULT_DIR)/5_stitch.v
+
+.PHONY: ci ci-model ci-function ci-early stitched-netlist check-placed
+
+# Steps after the flow take its database as it stands. Two of them side by side would
+# otherwise both rebuild a failed stage into the same files.
+ci:
+	@mkdir -p $(CI_LOG_DIR)
+	@rm -f $(CI_LOG_DIR)/*.verdict
+	@ci_start=$$(date +%s); \
+	for wave in $(CI_WAVES); do \
+	  for step in $$(echo $$wave | tr , ' '); do \
+	    case $$step in model|function|flow) hold= ;; *) hold="-o $(RESULT_DIR)/5_stitch.odb" ;; esac; \
+	    ( start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory -k $$hold ci-$$step > $(CI_LOG_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      printf "%s %-9s %6d s  %s\n" $$verdict $$step $$(($$(date +%s) - start)) $(CI_LOG_DIR)/$$step.log \
+	        > $(CI_LOG_DIR)/$$step.verdict ) & \
+	  done; \
+	  wait; \
+	done; \
+	passed=0; failed=0; \
+	for step in $$(echo $(CI_WAVES) | tr , ' '); do \
+	  if [ -f $(CI_LOG_DIR)/$$step.verdict ]; then cat $(CI_LOG_DIR)/$$step.verdict; \
+	  else echo "FAIL $$step (no verdict)"; fi; \
+	  if grep -q "^PASS" $(CI_LOG_DIR)/$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "total $$(($$(date +%s) - ci_start)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The numeric library is pinned to the same thread count as the other tools
+ci-model:
+	OMP_NUM_THREADS=$(TOOL_THREADS) OPENBLAS_NUM_THREADS=$(TOOL_THREADS) python3 model/halfband_design.py --check
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_SIGNOFF_DIR)/function
+
+# Through global placement and the scan stitch
+ci-flow: check-placed check-floorplan
+
+stitched-netlist: $(STITCHED_NETLIST)
+
+$(STITCHED_NETLIST): $(RESULT_DIR)/5_stitch.odb flow/write_netlist.tcl
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/write_netlist.tcl > $(LOG_DIR)/write_netlist.log 2>&1 || (tail -20 $(LOG_DIR)/write_netlist.log; false)
+
+# The stage writes its DEF beside the database, and the early run takes the DEF
+ci-early: $(RESULT_DIR)/5_stitch.odb
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $(RESULT_DIR)/5_stitch.def --out $(CI_SIGNOFF_DIR)/early
 
 # GDS: the routed DEF merged with the cells' layout
 $(RESULT_DIR)/$(DESIGN).gds: $(RESULT_DIR)/9_final.odb
