@@ -98,7 +98,10 @@ module access_bridge (
   // axi end
   // axi_reset is a cause here, not a reset: req must stay as it is until the adc end is seen
   // frozen, or a request could vanish under the adc end or appear twice to it.
-  assign axi_flag = (axi_phase == AXI_ENTER);
+  // The flags cross as single state flops (AXI_ENTER is the only state with bit 0 set, ADC_FROZEN
+  // and ADC_RESET the only ones with bits 0 and 1). A decode of the state ahead of a synchronizer
+  // could glitch while the state changes, and the other end might catch the glitch.
+  assign axi_flag = axi_phase[0];
   assign axi_down = (axi_phase != AXI_RUN) || axi_reset || adc_cause_seen;
 
   always_ff @(posedge axi_clk) begin
@@ -172,8 +175,8 @@ module access_bridge (
   end
 
   // adc end
-  assign adc_flag = (adc_phase == ADC_RESET);
-  assign adc_cause = (adc_phase == ADC_FROZEN);
+  assign adc_flag = adc_phase[1];
+  assign adc_cause = adc_phase[0];
   assign adc_write = request_write;
   assign adc_address = request_address;
   assign adc_wdata = request_wdata;

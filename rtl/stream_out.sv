@@ -25,6 +25,7 @@ module stream_out (
   logic [31:0] head;
   logic        head_valid;
   logic [31:0] spare [SPARE];
+  logic [31:0] spare_word;
   logic [1:0]  spare_count;
   logic [1:0]  read_index;
   logic [1:0]  write_index;
@@ -83,12 +84,23 @@ module stream_out (
     end
   end
 
+  // The indices count 0 to 2, so the select names each entry and no index falls outside
+  always_comb begin
+    case (read_index)
+      2'd0: spare_word = spare[0];
+      2'd1: spare_word = spare[1];
+      default: spare_word = spare[2];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head <= (spare_count != 2'd0) ? spare[read_index] : word;
+      head <= (spare_count != 2'd0) ? spare_word : word;
     end
-    if (store_word) begin
-      spare[write_index] <= word;
+    for (int entry = 0; entry < SPARE; entry++) begin
+      if (store_word && write_index == 2'(entry)) begin
+        spare[entry] <= word;
+      end
     end
   end
 
