@@ -201,6 +201,8 @@ foreach chain $chain_list {
   [$in_buffer findITerm Y] connect $buffered_net
   $in_buffer setLocation [[$in_bterm getBBox] xMin] [[[block] getCoreArea] yMin]
   $in_buffer setPlacementStatus PLACED
+  # Timing repair removes buffers that it finds idle, and sign-off wants one at every port
+  $in_buffer setDoNotTouch 1
   set previous_net $buffered_net
 
   foreach inst $members {
