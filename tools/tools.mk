@@ -86,3 +86,17 @@ CI_EQUIVALENCE_STEP := eqcheck
 .PHONY: ci-eqcheck
 ci-eqcheck: stitched-netlist
 	$(MAKE) --no-print-directory -o $(STITCHED_NETLIST) eqcheck EQ_NETLIST=$(STITCHED_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Own checks: simulator and power command lines
+# scripts/checks.mk names only the variables below. Registers of the kit's cell models get
+# their start state from the model generator, and the simulator's own start is left as X.
+CHECK_SIM = $(SIM) --timescale 1ns/1ps --threads $(SIM_THREADS)
+CHECK_SIM_GATES = $(CHECK_SIM) -nospecify
+CHECK_SIM_TOP = --top
+CHECK_SIM_INCLUDE = -I
+CHECK_SIM_DEFINE = -D
+CHECK_SIM_SEED = --seed 1
+# SAIF of one scope from a time in ps to the end of the run
+CHECK_SIM_ACTIVITY = --activity @FILE@ --activity-from @FROM_PS@ --activity-scope @SCOPE@
+CHECK_POWER = $(PNR)
