@@ -113,6 +113,8 @@ module axil_regs (
       arready_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
+      s_axil_bresp <= OKAY;
+      s_axil_rresp <= OKAY;
     end else begin
       case (state)
         // A write presented together with a read goes first
