@@ -48,7 +48,7 @@ $(eval $(call layout_stage,7_route,flow/route.tcl,$(RESULT_DIR)/6_cts.odb))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl,$(RESULT_DIR)/7_route.odb))
 $(eval $(call layout_stage,9_final,flow/final.tcl,$(RESULT_DIR)/8_eco.odb))
 
-.PHONY: floorplan pdn scan place stitch cts route eco final gds ci-flow signoff check-floorplan clock-report FORCE
+.PHONY: floorplan pdn scan place stitch cts route eco final gds ci-flow signoff picture check-floorplan clock-report FORCE
 FORCE:
 
 floorplan: $(RESULT_DIR)/1_floorplan.odb
@@ -150,5 +150,16 @@ $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 
+# The whole sign-off: the command, then the project's own checks; a failure of either fails
 signoff: gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  test $$status -eq 0 -a $$own -eq 0
+
+SIGNOFF_CORES ?= 8
+
+# Layout picture for the README
+picture: $(RESULT_DIR)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/layout.png
+
+include scripts/checks.mk

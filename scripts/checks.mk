@@ -1,0 +1,99 @@
+# Own checks of the targets that the sign-off command does not measure
+
+CHECK_DIR ?= build/checks
+CHECK_NETLIST ?= $(RESULT_DIR)/$(DESIGN).v
+CHECK_SPEF ?= $(RESULT_DIR)/$(DESIGN).spef
+CHECK_SDC ?= $(RESULT_DIR)/$(DESIGN).sdc
+CHECK_SCAN_REPORT ?= $(RESULT_DIR)/reports/scan_chains.rpt
+CHECK_RTL ?= $(RTL_SOURCES)
+CHECK_SECONDS ?= 1800
+SLVT_LIMIT_PCT ?= 35
+IDLE_LIMIT_PCT ?= 15
+
+MEMORY_MODEL := tb/models/fakeregfile_128x64.sv
+BENCH_SOURCES := rtl/halfband_coefficients_pkg.sv tb/rancagua_adc_tb_pkg.sv tb/rancagua_adc_tb.sv
+VERDICT := scripts/check_verdict.sh
+
+# Typical corner Liberty of the three thresholds
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+POWER_LIBERTY := $(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+POWER_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+
+# Cell models from Liberty
+# The unknown start serves the scan, capture and four-state benches. The power runs start every
+# register and latch at random, as the sign-off's gate simulation does, because a netlist that
+# starts unknown keeps some synchronously reset logic at X through its reset.
+CELLS_RTL := $(CHECK_DIR)/cells/rtl.v
+CELLS_UNKNOWN := $(CHECK_DIR)/cells/unknown.v
+CELLS_RANDOM := $(CHECK_DIR)/cells/random.v
+
+$(CELLS_RTL): $(CHECK_RTL) scripts/liberty_models.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/liberty_models.py $(TYPICAL_LIBS) $(addprefix --netlist ,$(CHECK_RTL)) -o $@
+
+$(CHECK_DIR)/cells/%.v: $(CHECK_NETLIST) scripts/liberty_models.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/liberty_models.py $(TYPICAL_LIBS) --netlist $(CHECK_NETLIST) --start $* -o $@
+
+.PHONY: own-checks check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio check-slvt-share
+
+own-checks: check-slvt-share check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio
+
+# Scan shift through every chain of the final netlist
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+
+check-scan-shift: $(CELLS_UNKNOWN)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.svh $(SCAN_DIR)/sim.log
+	@python3 scripts/scan_shift/trace_chains.py $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) \
+	  --header $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/trace.log 2>&1; \
+	  status=$$?; cat $(SCAN_DIR)/trace.log; \
+	  timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_INCLUDE) $(SCAN_DIR) $(CELLS_UNKNOWN) $(CHECK_NETLIST) \
+	    $(MEMORY_MODEL) scripts/scan_shift/scan_shift_tb.sv $(CHECK_SIM_TOP) scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; \
+	  $(VERDICT) $(SCAN_DIR)/sim.log scan-shift $$? && test $$status -eq 0
+
+# Capture pulses of both clock controllers, on the RTL and on the final netlist
+CAPTURE_DIR := $(CHECK_DIR)/capture
+
+check-capture: $(CELLS_RTL)
+	@mkdir -p $(CAPTURE_DIR)
+	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
+	  scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb > $(CAPTURE_DIR)/rtl.log 2>&1; \
+	  $(VERDICT) $(CAPTURE_DIR)/rtl.log capture $$?
+
+check-capture-netlist: $(CELLS_UNKNOWN)
+	@mkdir -p $(CAPTURE_DIR)
+	@timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_DEFINE) NETLIST $(CELLS_UNKNOWN) $(CHECK_NETLIST) \
+	  $(MEMORY_MODEL) scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb > $(CAPTURE_DIR)/netlist.log 2>&1; \
+	  $(VERDICT) $(CAPTURE_DIR)/netlist.log capture $$?
+
+# Control outputs known after reset, four-state RTL from an unknown start
+FOURSTATE_DIR := $(CHECK_DIR)/fourstate
+
+check-fourstate: $(CELLS_RTL)
+	@mkdir -p $(FOURSTATE_DIR)
+	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
+	  scripts/fourstate/fourstate_tb.sv $(CHECK_SIM_TOP) fourstate_tb > $(FOURSTATE_DIR)/rtl.log 2>&1; \
+	  $(VERDICT) $(FOURSTATE_DIR)/rtl.log fourstate $$?
+
+# Idle against workload standard-cell power, final netlist with parasitics
+IDLE_DIR := $(CHECK_DIR)/idle_ratio
+
+check-idle-ratio: $(CELLS_RTL) $(CELLS_RANDOM)
+	@mkdir -p $(IDLE_DIR)
+	@RTL_BENCH="$(CHECK_SIM) $(CHECK_SIM_INCLUDE) tb $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
+	    $(filter-out rtl/%,$(BENCH_SOURCES)) $(CHECK_SIM_TOP) rancagua_adc_tb" \
+	  NETLIST_BENCH="$(CHECK_SIM_GATES) $(CHECK_SIM_SEED) $(CHECK_SIM_INCLUDE) tb $(CELLS_RANDOM) $(CHECK_NETLIST) \
+	    $(MEMORY_MODEL) $(BENCH_SOURCES) scripts/idle_ratio/power_top.sv $(CHECK_SIM_TOP) power_top" \
+	  ACTIVITY_OPTIONS="$(CHECK_SIM_ACTIVITY)" POWER_TOOL="$(CHECK_POWER)" \
+	  POWER_LEFS="$(POWER_LEF)" POWER_LIBS="$(POWER_LIBERTY)" POWER_NETLIST=$(CHECK_NETLIST) \
+	  POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(CHECK_SDC) \
+	  scripts/idle_ratio/idle_ratio.sh $(IDLE_DIR) $(IDLE_LIMIT_PCT) $(CHECK_SECONDS) > $(IDLE_DIR)/check.log 2>&1; \
+	  $(VERDICT) $(IDLE_DIR)/check.log idle-ratio $$?
+
+# SLVT share of the final netlist's standard cells
+check-slvt-share:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/slvt_share.py $(CHECK_NETLIST) --limit-pct $(SLVT_LIMIT_PCT) > $(CHECK_DIR)/slvt_share.log 2>&1; \
+	  $(VERDICT) $(CHECK_DIR)/slvt_share.log slvt-share $$?

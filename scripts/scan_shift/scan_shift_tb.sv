@@ -1,0 +1,164 @@
+// Scan shift through every chain of the layout netlist
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  `include "chains.svh"
+
+  localparam int PATTERN_BITS = 96;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  logic        adc_clk = 0;
+  logic        dsp_clk = 0;
+  logic        axi_clk = 0;
+  logic        scan_clk = 0;
+  logic        adc_rst_n = 0;
+  logic        dsp_rst_n = 0;
+  logic        axi_rst_n = 0;
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic [3:0]  cnv_dither_a;
+  logic [3:0]  cnv_dither_b;
+  logic [15:0] agc_i;
+  logic [15:0] agc_q;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        s_axil_awready;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+
+  rancagua_adc dut (
+    .adc_clk        (adc_clk),
+    .adc_rst_n      (adc_rst_n),
+    .cnv_count_ia   (45'd0),
+    .cnv_count_ib   (45'd0),
+    .cnv_count_qa   (45'd0),
+    .cnv_count_qb   (45'd0),
+    .cnv_dither_a   (cnv_dither_a),
+    .cnv_dither_b   (cnv_dither_b),
+    .agc_i          (agc_i),
+    .agc_q          (agc_q),
+    .dsp_clk        (dsp_clk),
+    .dsp_rst_n      (dsp_rst_n),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (1'b1),
+    .axi_clk        (axi_clk),
+    .axi_rst_n      (axi_rst_n),
+    .s_axil_awaddr  (14'd0),
+    .s_axil_awvalid (1'b0),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (32'd0),
+    .s_axil_wstrb   (4'd0),
+    .s_axil_wvalid  (1'b0),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (1'b0),
+    .s_axil_araddr  (14'd0),
+    .s_axil_arvalid (1'b0),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (1'b0),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Functional clocks keep running, so the clock switch must hold them off the chains
+  always #(0.8333 / 2.0) adc_clk = ~adc_clk;
+  always #0.5 dsp_clk = ~dsp_clk;
+  always #1.0 axi_clk = ~axi_clk;
+
+  // Alternating bits, a walking one and a walking zero, placed differently in every chain
+  function automatic logic pattern(input int chain, input int position);
+    if (position < 0 || position >= PATTERN_BITS) return 1'b0;
+    if (position < 32) return 1'((position + chain) % 2);
+    if (position < 64) return position - 32 == chain;
+    return position - 64 != 31 - chain;
+  endfunction
+
+  function automatic int longest_latency();
+    int longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) if (CHAIN_LATENCY[chain] > longest) longest = CHAIN_LATENCY[chain];
+    return longest;
+  endfunction
+
+  localparam int CYCLES = PATTERN_BITS + 900;
+  logic [CHAINS-1:0] observed [CYCLES];
+
+  initial begin
+    int errors;
+    int failed_chains;
+    int found;
+    bit match;
+    if (longest_latency() + PATTERN_BITS > CYCLES) begin
+      $display("FAIL scan-shift: a chain of %0d cycles is longer than the bench allows", longest_latency());
+      $finish;
+    end
+
+    // Mode changes only while scan_clk is low
+    #20;
+    adc_rst_n = 1;
+    dsp_rst_n = 1;
+    axi_rst_n = 1;
+    scan_mode = 1;
+    scan_en = 1;
+    #20;
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      scan_clk = 1;
+      #1.0;
+      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern(chain, cycle);
+      #(SCAN_PERIOD_NS / 2.0 - 1.0);
+      scan_clk = 0;
+      #(SCAN_PERIOD_NS / 2.0 - 1.0);
+      observed[cycle] = scan_out;
+      #1.0;
+    end
+
+    failed_chains = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      errors = 0;
+      for (int cycle = CHAIN_LATENCY[chain]; cycle < CYCLES; cycle++) begin
+        if (observed[cycle][chain] !== (pattern(chain, cycle - CHAIN_LATENCY[chain]) ^ CHAIN_INVERTS[chain])) errors++;
+      end
+
+      // Where the pattern came out instead, for the report
+      found = -1;
+      for (int delay = 0; delay < CYCLES - PATTERN_BITS && found < 0; delay++) begin
+        match = 1;
+        for (int position = 0; position < PATTERN_BITS && match; position++) begin
+          if (observed[delay + position][chain] !== (pattern(chain, position) ^ CHAIN_INVERTS[chain])) match = 0;
+        end
+        if (match) found = delay;
+      end
+
+      if (errors == 0) begin
+        $display("PASS scan-shift chain %0d: %0d flops, pattern out after %0d cycles", chain, CHAIN_FLOPS[chain],
+                 CHAIN_LATENCY[chain]);
+      end else begin
+        failed_chains++;
+        $display("FAIL scan-shift chain %0d: %0d flops, expected after %0d cycles, %0d wrong bits, pattern found %s",
+                 chain, CHAIN_FLOPS[chain], CHAIN_LATENCY[chain], errors,
+                 found < 0 ? "nowhere" : $sformatf("after %0d cycles", found));
+      end
+    end
+
+    if (failed_chains == 0) $display("PASS scan-shift: %0d of %0d chains shift their pattern", CHAINS, CHAINS);
+    else $display("FAIL scan-shift: %0d of %0d chains wrong", failed_chains, CHAINS);
+    $finish;
+  end
+
+endmodule
