@@ -68,8 +68,9 @@ A                23      s <= {s[21:0], s[22] ^ s[17]}            23'h000001    
 B                31      s <= {s[29:0], s[30] ^ s[27]}            31'h00000001   ``cnv_dither_b``
 ================ ======= ======================================== ============== =====================
 
-On every rising edge the port register takes s[3:0] of the state after that edge's four steps, so the port
-shows the state of the previous edge. Both ports are 0 while the adc domain is in reset. The value is a signed
+On every rising edge the LFSR advances four steps and the port register takes s[3:0] of the state before those
+steps, so the port lags the LFSR by one edge. The first edge after reset therefore shows the seed's low bits
+(1 on both ports). Both ports are 0 while the adc domain is in reset. The value is a signed
 4-bit number d from -8 to 7.
 
 The dither latency L (register DITHER_DELAY, L = 2 + DITHER_DELAY, from 2 to 5) is the number of adc_clk cycles
@@ -104,7 +105,7 @@ sample:
 - avg = clamp(floor((yA_full + yB_full) / 2^17), -32768, 32767), the averaged sample
 
 ``agc_i`` and ``agc_q`` show avg of each valid sample, and 0 in cycles without a valid sample. The latency from
-the edge at which the converter launches a sample to the edge that launches its avg on ``agc_*`` is 8 adc_clk
+the edge at which the converter launches a sample to the edge that launches its avg on ``agc_*`` is 9 adc_clk
 cycles.
 
 Calibration
@@ -257,7 +258,7 @@ AXI access to statistics while the window is    SLVERR; after STATS_ENABLE = 0, 
 open or draining
 RUN = 0 and an entry in flight in the loop      The entry's write-back lands during the drain, before
                                                 ADC_STOPPED is 1, so it never overwrites a word loaded later
-AXI read and write presented in the same cycle  The write is served first, then the read
+AXI read presented while a write address is up The write is served first, then the read
 A second AXI access while one is in progress    Not accepted (AWREADY, WREADY, ARREADY low) until the response
                                                 of the first has been taken
 Two AXI writes to word 0 without a word 1       The later word 0 replaces the staged one

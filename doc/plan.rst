@@ -20,8 +20,8 @@ split error of a pair updates both tables.
    ======================== ========== ====== =====================================================
    Module                   Clock      Copies Job
    ======================== ========== ====== =====================================================
-   ``counter_capture``      adc        4      45 counter bits, first flop on the falling edge, second
-                                              on the rising edge
+   ``counter_capture``      adc        4      45 counter bits, first flop on the falling edge, then
+                                              two on the rising edge
    ``front_end``            adc        4      Gray to binary, increment modulo 8, sum of 15 increments
                                               into the 7-bit code
    ``dither_gen``           adc        1      Two LFSRs, port registers, delay line that aligns each
@@ -62,8 +62,9 @@ Edge        Register                                             Unit
 =========== ==================================================== =====================
 m + 0.5     Capture stage 1 (falling edge)                       counter_capture
 m + 1       Capture stage 2                                      counter_capture
-m + 2       Binary counts and increments                         front_end
-m + 3 = T   Code and valid bit                                   front_end
+m + 2       Capture stage 3                                      counter_capture
+m + 3       Binary counts and increments                         front_end
+m + 4 = T   Code and valid bit                                   front_end
 T + 1       Table and statistics memories read entry c           tuning_correction
 T + 2       Travelling copy of the entry                         tuning_correction
 T + 3       y_full                                               tuning_correction
@@ -73,8 +74,8 @@ T + 6       Write-back register (offset + D)                     tuning_correcti
 T + 7       Table memory writes the new entry                    tuning_correction
 =========== ==================================================== =====================
 
-The latency from the converter's launch to ``agc_*`` is therefore 8 cycles, inside the limit of 12 that the
-fast gain control sets.
+The latency from the converter's launch to ``agc_*`` is therefore 9 cycles, inside the limit of 12 that the
+fast gain control sets. The third capture stage is there for metastability (see below).
 
 The table loop
 ~~~~~~~~~~~~~~
@@ -143,26 +144,32 @@ Metastability at the counter capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The converter samples free-running counters, so some capture flop sees its data change inside its window on
-most cycles. The first capture flop of each bit runs on the falling edge, and its output has half a period, less
-its own clock-to-output and the second flop's setup, to resolve before the rising edge samples it: t_res = 417 -
-about 60 - about 30 = about 327 ps at the slow corner. The upset rate follows the estimate of the lecture
-"Hardware Modeling: Metastability" (section "MTBU Estimation"): UR = lambda_in x (T_W / T_clk) x exp(-t_res /
-tau_C). With 60 counters changing at most 7 times per sample each (lambda_in up to 5 x 10^11 per second for the
-block), T_clk = 833 ps and T_W taken equal to tau_C, the rate depends almost entirely on tau_C:
+most cycles. The upset rate follows the estimate of the lecture "Hardware Modeling: Metastability" (section
+"MTBU Estimation"): UR = lambda_in x (T_W / T_clk) x exp(-t_res / tau_C). Here lambda_in is at most 60 counters
+changing 7 times per sample at 1.2 GHz (5 x 10^11 per second for the block) and T_clk is 833 ps. The kit gives
+no tau_C or T_W for its flops, so we measured them for the falling-edge capture flop (DFFLQNx1, SLVT) in the
+circuit simulator with the kit's transistor models (``scripts/metastability``):
 
-======== =========================== =====================
-tau_C    Upsets per second (block)   Mean time between
-======== =========================== =====================
-30 ps    about 3 x 10^5              about 3 us
-10 ps    about 4 x 10^-5             about 7 hours
-6 ps     about 8 x 10^-15            about 4 million years
-======== =========================== =====================
+======== ======= ============ ============ ===================================
+Corner   D edge  tau_C (ps)   T_W (ps)     Clock to output (ps)
+======== ======= ============ ============ ===================================
+SS       rise    11.0         0.87         59.3
+SS       fall    10.8         0.82         55.8
+TT       rise    7.2          4.6          42.7
+TT       fall    7.0          0.38         41.6
+======== ======= ============ ============ ===================================
 
-The article quotes about 30 ps for 28 nm flops. The ASAP7 kit gives no figure for its flops, so the estimate
-stays open until tau_C and T_W of the capture flop are measured from the kit's transistor models. A counter bit
-that resolves late but within the window moves its Gray count by one step, so the code is off by one count and
-never by more. The synchronizers of the two crossings give a full destination period to resolve and toggle far
-less often.
+tau_C comes from the divergence of the master latch's two nodes and is good to a few percent. T_W is good to a
+factor of about three and is taken on the safe side.
+
+The plan first captured on the falling edge and resolved into one rising-edge flop, which leaves t_res = 417 -
+59 - 9 = 348 ps at the slow corner. That gives UR = 7 x 10^-6 per second, a mean time between upsets of about
+1.6 days for the block, which is far too short. A second rising-edge flop therefore follows the first one, so
+a value that has not resolved after half a period gets a full period more (about 765 ps), and the rate drops by
+a further factor of exp(765 / 11), beyond any product life. It costs 180 flops and one cycle of latency (the
+tap's 9 cycles stay inside 12). A counter bit that resolves late but within the window moves its Gray count by
+one step, so the code is off by one count and never by more. The synchronizers of the two crossings give a full
+destination period to resolve and see far fewer transitions.
 
 Resets
 ------
@@ -179,6 +186,30 @@ Each crossing is reset as a whole. A reset on either side is synchronized into t
 enters reset first, the writing end clears its pointer or handshake only after it has seen the reader in reset,
 the reader is released only after it has seen the writer in reset and its own cause has gone, and the writer is
 released last. No pointer or handshake flop therefore changes while the other end is looking at it.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Both crossings run their reset sequences from latched state: the bridge holds its freeze and flag handshake
+until every step has been acknowledged, and the FIFO latches the writer's request and keeps the reader in reset
+for a guard time. Neither relies on the pin staying low, so a pin only has to set the asynchronous flops of its
+synchronizer. Their minimum pulse width at the slow corner is 52 ps to 63 ps at input slews up to 40 ps. We ask
+for one period of the domain's clock, to stay clear of slow slews and glitch filtering. The gate enables take
+the reset too, so the gated logic is clocked on every edge at which the ungated logic sees its reset.
+
+============= ============== ===================== =========================================================
+Pin           Low at least   Recovery (short pulse) What must run
+============= ============== ===================== =========================================================
+``adc_rst_n`` 1 ns           about 32 ns           adc_clk and axi_clk (bridge), adc_clk and dsp_clk (FIFO)
+``dsp_rst_n`` 1 ns           about 20 ns           dsp_clk and adc_clk (FIFO)
+``axi_rst_n`` 2 ns           about 26 ns           axi_clk and adc_clk (bridge)
+============= ============== ===================== =========================================================
+
+Recovery counts three destination cycles for each synchronizer and one for the register that reacts. For
+example, an adc reset of the bridge runs: the adc end freezes (1 adc cycle), the freeze reaches the axi end (4
+axi cycles), the axi flag comes back (4 adc), the adc flag reaches the axi end, which clears its request (4 axi),
+the axi flag falls and releases the adc end (4 adc), and the adc flag falls and releases the axi end (4 axi):
+12 axi and 9 adc cycles, about 32 ns. During recovery every access to 0x100 and above completes with SLVERR.
 
 Modes
 -----

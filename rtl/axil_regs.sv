@@ -117,13 +117,14 @@ module axil_regs (
       s_axil_rresp <= OKAY;
     end else begin
       case (state)
-        // A write presented together with a read goes first
+        // A write goes first once its address is up, even while its data is still to come, so
+        // that a read presented with it always sees the written value
         IDLE: begin
           if (s_axil_awvalid && s_axil_wvalid) begin
             state <= ACCEPT;
             awready_q <= 1'b1;
             wready_q <= 1'b1;
-          end else if (s_axil_arvalid) begin
+          end else if (s_axil_arvalid && !s_axil_awvalid) begin
             state <= ACCEPT;
             arready_q <= 1'b1;
           end

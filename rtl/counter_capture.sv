@@ -1,4 +1,4 @@
-// Converter count capture, falling edge then rising edge
+// Converter count capture, falling edge then two rising edges
 
 module counter_capture (
   input  logic        clk,
@@ -7,15 +7,19 @@ module counter_capture (
 );
 
   logic [44:0] count_falling;
+  logic [44:0] count_resolved;
 
   // The first stage runs on the falling edge to give the converter hold margin
-  // against our clock insertion delay. The second gives half a period to resolve.
+  // against our clock insertion delay. Half a period alone left a mean time between
+  // upsets of about a day and a half at the slow corner for 180 free-running bits, so
+  // a second rising-edge stage gives a full period more before the code logic.
   always_ff @(negedge clk) begin
     count_falling <= count_in;
   end
 
   always_ff @(posedge clk) begin
-    count_out <= count_falling;
+    count_resolved <= count_falling;
+    count_out <= count_resolved;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 // Two Fibonacci LFSRs (23 and 31 bits) advance four steps per edge, and the pin
 // registers take their low four bits one edge later. A delay line then hands each
 // lane the dither that the converter applied to the sample whose code is
-// registered now, which was launched 3 + L edges earlier (L = 2 + delay_select).
+// registered now, which was launched 4 + L edges earlier (L = 2 + delay_select).
 
 module dither_gen (
   input  logic       clk,
@@ -15,7 +15,7 @@ module dither_gen (
   output logic [3:0] dither_b_code
 );
 
-  localparam int TAPS = 7;
+  localparam int TAPS = 8;
 
   logic [22:0] lfsr_a;
   logic [30:0] lfsr_b;
@@ -59,10 +59,10 @@ module dither_gen (
     end
   end
 
-  // Tap 4 + delay_select, registered, gives a total of 5 + delay_select edges
+  // Tap 5 + delay_select, registered, gives a total of 6 + delay_select edges
   always_ff @(posedge clk) begin
-    dither_a_code <= delay_a[3'd4 + 3'(delay_select)];
-    dither_b_code <= delay_b[3'd4 + 3'(delay_select)];
+    dither_a_code <= delay_a[4'd5 + 4'(delay_select)];
+    dither_b_code <= delay_b[4'd5 + 4'(delay_select)];
   end
 
 endmodule

@@ -2,7 +2,7 @@
 // A start opens the root gate and, once the pipeline holds fresh data, raises sample_valid. A stop
 // drops sample_valid at once and keeps the gate open for a fixed drain, and in the dsp domain
 // also until the half-bands report empty, before the gate closes and stopped is set. The adc
-// copy raises sample_valid with the capture stage 2 output of the sample launched at g + L,
+// copy raises sample_valid with the capture output of the sample launched at g + L,
 // where g is the first gated edge. The dsp copy uses sample_valid as the accept enable of the
 // FIFO output, so the FIFO is read and its words dropped while the domain is stopped.
 module run_control #(
@@ -19,7 +19,7 @@ module run_control #(
   output logic       sample_valid
 );
 
-  // In the adc domain the last valid sample writes its table entry eight edges after valid
+  // In the adc domain the last valid sample writes its table entry ten edges after valid
   // falls and the CIC and FIFO need at most 16 more, so 32 covers them with margin.
   localparam int          DRAIN_CYCLES = (DOMAIN == "adc") ? 32 : 8;
   localparam logic [5:0]  DRAIN_LOAD = 6'(DRAIN_CYCLES - 1);
@@ -33,13 +33,13 @@ module run_control #(
 
   state_t     state;
   logic       gate_enable;
-  logic [2:0] start_count;
+  logic [3:0] start_count;
   logic [5:0] drain_count;
-  logic [2:0] start_load;
+  logic [3:0] start_load;
 
   // Gate edge g follows the edge that sets gate_enable. The adc sample launched at g + L
-  // reaches capture stage 2 on edge g + L + 1, which is L + 2 edges after the start.
-  assign start_load = (DOMAIN == "adc") ? 3'd4 + 3'(delay_select) : 3'd1;
+  // leaves the capture on edge g + L + 2, which is L + 3 edges after the start.
+  assign start_load = (DOMAIN == "adc") ? 4'd5 + 4'(delay_select) : 4'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -47,7 +47,7 @@ module run_control #(
       gate_enable <= 1'b0;
       stopped <= 1'b1;
       sample_valid <= 1'b0;
-      start_count <= 3'd0;
+      start_count <= 4'd0;
       drain_count <= 6'd0;
     end else begin
       case (state)
@@ -62,7 +62,7 @@ module run_control #(
 
         // A stop requested while starting waits until the pipeline is full
         STARTING: begin
-          if (start_count == 3'd1) begin
+          if (start_count == 4'd1) begin
             if (run) begin
               state <= RUNNING;
               sample_valid <= 1'b1;
@@ -71,7 +71,7 @@ module run_control #(
               drain_count <= DRAIN_LOAD;
             end
           end else begin
-            start_count <= start_count - 3'd1;
+            start_count <= start_count - 4'd1;
           end
         end
 
