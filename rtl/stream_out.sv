@@ -29,7 +29,6 @@ module stream_out (
   logic [1:0]  spare_count;
   logic [1:0]  read_index;
   logic [1:0]  write_index;
-  logic        pop;
   logic        head_free;
   logic        take_spare;
   logic        take_word;
@@ -57,7 +56,6 @@ module stream_out (
   // Head register and three spare entries
   // TREADY arrives late in the cycle, so it only enables the head register and steps the
   // read index. Which word refills the head is decided from registered state alone.
-  assign pop = head_valid & m_axis_tready;
   assign head_free = ~head_valid | m_axis_tready;
   assign take_spare = head_free & (spare_count != 2'd0);
   assign take_word = head_free & (spare_count == 2'd0) & in_valid;
