@@ -94,7 +94,7 @@ reason = "paths between the dsp registers and the register port are not captured
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["func", "capture"]
 from = ["*"]
 to = ["scan_out"]
-reason = "the tester strobes scan_out only while shifting on scan_clk; in capture the last flop of each chain runs on its own domain's pulses"
+reason = "scan_out carries no functional data; the tester strobes it only while shifting on scan_clk, and in func and capture the last flop of each chain runs on its own domain's clock"
