@@ -1,13 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow. WNS and hold are the worst slack at the slow and fast corners of the flow's
-own timer unless the row says sign-off. Area is standard cells and memories.
+Each row is one run of the flow. WNS and hold are the worst slack over every mode at the slow and fast
+corners. Rows 02 and later are from the sign-off command on the routed and extracted layout, row 01 from the
+flow's own timer. Area is standard cells and memories. DRC counts router and deck markers outside the 18 rules
+that stock blocks break too.
 
-==== ========================= ============= ========== ========= ========== ========= ========= ============
-Run  Stage reached             Commit        WNS ps     TNS ps    Hold ps    Overflow  DRC       Area um2
-==== ========================= ============= ========== ========= ========== ========= ========= ============
-01   trial clock tree          4df172f       -6.1 (pl.) -         +10.0      0.099 gp  -         9,918
-==== ========================= ============= ========== ========= ========== ========= ========= ============
+==== ========================= ======== ========== ======= ========== ========= ===== ==========
+Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  DRC   Area um2
+==== ========================= ======== ========== ======= ========== ========= ===== ==========
+01   trial clock tree          4df172f  -6.1 (pl.) -       +10.0      0.099 gp  -     9,918
+02   GDS, whole sign-off       e9d58b5  +25.1      0       +7.6       0         0     10,522
+03   GDS, whole sign-off       bbece95  +13.5      0       +8.3       0         0     10,602
+==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
-pl.: at placement with ideal clocks; gp: the placer's final density overflow.
+pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
