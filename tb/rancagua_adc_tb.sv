@@ -7,16 +7,20 @@ module rancagua_adc_tb;
   import halfband_coefficients_pkg::*;
 
   // Minimum reset length of each pin
-  parameter real ADC_RESET_MIN_NS = 4.0;
-  parameter real DSP_RESET_MIN_NS = 4.0;
-  parameter real AXI_RESET_MIN_NS = 8.0;
+  parameter real ADC_RESET_MIN_NS = 1.0;
+  parameter real DSP_RESET_MIN_NS = 1.0;
+  parameter real AXI_RESET_MIN_NS = 2.0;
   parameter real WATCHDOG_NS = 400000.0;
 
   localparam int RING = 1024;
-  localparam int LAG = 12;
-  localparam int AGC_LATENCY = 8;
+  localparam int AGC_LATENCY = 9;
+  // The validity check looks up to four edges past the agc edge of a sample
+  localparam int LAG = AGC_LATENCY + 4;
   localparam int LOCK_BEATS = 8;
+  localparam int SETTLE_BEATS = 48;
   localparam int ACCESS_TIMEOUT_CYCLES = 2000;
+  // The synchronized reset outlasts a short pulse on the pin by a few edges
+  localparam int RESET_SETTLE_EDGES = 4;
   localparam real CONVERTER_DELAY_NS = 0.15;
   localparam real INPUT_DELAY_NS = 0.2;
 
@@ -80,6 +84,10 @@ module rancagua_adc_tb;
   string test_name = "workload";
   int seed = 1;
 
+  // Outputs are judged only once the power-up reset has reached every flop
+  bit reset_acted = 0;
+  longint armed_edge = 0;
+
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= 25) $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
@@ -120,14 +128,19 @@ module rancagua_adc_tb;
   end
 
   // axi_clk rises with every second dsp_clk rising launch_edge
+  // pll_hold stops both clocks, as a PLL that loses lock would
+  bit pll_hold = 0;
+
   initial begin : dsp_and_axi_clocks
     dsp_clk = 0;
     axi_clk = 0;
     #0.3217;
     forever begin
-      dsp_clk = 1;
-      axi_clk = (axi_phase == 0);
-      axi_phase ^= 1;
+      if (!pll_hold) begin
+        dsp_clk = 1;
+        axi_clk = (axi_phase == 0);
+        axi_phase ^= 1;
+      end
       #0.5;
       dsp_clk = 0;
       #0.5;
@@ -563,6 +576,11 @@ module rancagua_adc_tb;
   bit converter_enable = 1;
   bit scoreboard_enable = 1;
 
+  // A short pulse is released before the synchronized reset reaches the
+  // logic, so the port may show its old value for a few edges after the pin rises
+  localparam int DITHER_CLEAR_EDGES = 4;
+  int dither_clear_wait = 0;
+
   always @(posedge adc_clk) begin
     #(CONVERTER_DELAY_NS);
     adc_edge++;
@@ -573,16 +591,25 @@ module rancagua_adc_tb;
       reset_low_edges++;
       if (reset_low_edges == 1) reset_assert_edge = adc_edge;
       dither_tracking = 0;
-      if (reset_low_edges >= 4 && scan_mode == 0) begin
+      dither_clear_wait = 0;
+      if (reset_low_edges >= 4 && scan_mode == 0 && reset_acted) begin
         if ({cnv_dither_b, cnv_dither_a} !== 8'h00) fail($sformatf("cnv_dither %02h while the adc domain is in reset", {cnv_dither_b, cnv_dither_a}));
         if ({agc_q, agc_i} !== 32'h0) fail($sformatf("agc %08h while the adc domain is in reset", {agc_q, agc_i}));
       end
     end else begin
       if (reset_low_edges > 0) begin
         reset_release_edge = adc_edge;
-        dither_track_reset();
+        dither_clear_wait = DITHER_CLEAR_EDGES;
       end
       reset_low_edges = 0;
+      if (dither_clear_wait > 0 && scan_mode == 0) begin
+        if ({cnv_dither_b, cnv_dither_a} === 8'h00) begin
+          dither_clear_wait = 0;
+          dither_track_reset();
+        end else if (--dither_clear_wait == 0) begin
+          fail($sformatf("cnv_dither %02h: the adc reset did not clear the port", {cnv_dither_b, cnv_dither_a}));
+        end
+      end
       if (scan_mode == 0) dither_track_edge(adc_edge, {cnv_dither_b, cnv_dither_a});
     end
     if ($isunknown({cnv_dither_a, cnv_dither_b, agc_i, agc_q}) && adc_rst_n && reset_release_edge >= 0
@@ -590,7 +617,7 @@ module rancagua_adc_tb;
       fail($sformatf("unknown bits on cnv_dither_* or agc_*: %h %h %h %h", cnv_dither_a, cnv_dither_b, agc_i, agc_q));
     end
     if (converter_enable) converter_step();
-    if (adc_edge > LAG && scan_mode == 0 && scoreboard_enable) process_sample(adc_edge - LAG);
+    if (adc_edge - LAG > armed_edge && reset_acted && scan_mode == 0 && scoreboard_enable) process_sample(adc_edge - LAG);
   end
 
   // Stream scoreboard
@@ -756,6 +783,10 @@ module rancagua_adc_tb;
         if (matched < observed_beats.size()) begin
           if (beat != observed_beats[matched]) return 0;
           matched++;
+          if (keep) begin
+            checkpoint_state = state;
+            checkpoint_pointer = position + 1;
+          end
         end else if (keep) begin
           expected_beats.push_back(beat);
           expected_states.push_back(state);
@@ -819,44 +850,61 @@ module rancagua_adc_tb;
                    hypotheses[best].resume, cic_words.size(), best_length, text));
   endfunction
 
-  function automatic void stream_try_lock();
+  // Readings that contradict a beat are dropped for good. Lock on the first that
+  // fits once it is the only one left, once the break has passed through both
+  // half-bands, or when forced (a new break or the end of the check).
+  function automatic void stream_try_lock(input bit force_choice = 0);
     int result;
     int matched;
     int winner;
+    int fits;
     bit waiting;
+    hypothesis_t survivors[$];
     stream_state_t state;
-    if (stream_locked || !stream_checking || observed_beats.size() < LOCK_BEATS) return;
+    if (stream_locked || !stream_checking || observed_beats.size() < LOCK_BEATS || hypotheses.size() == 0) return;
     winner = -1;
     waiting = 0;
+    fits = 0;
     foreach (hypotheses[k]) begin
       result = hypothesis_replay(hypotheses[k], 0, state, matched);
-      if (result == 1 && winner < 0) winner = k;
+      if (result == 0) continue;
+      survivors.push_back(hypotheses[k]);
+      if (result == 1) begin
+        fits++;
+        if (winner < 0) winner = survivors.size() - 1;
+      end
       if (result == 2) waiting = 1;
     end
-    if (winner < 0 && waiting && observed_beats.size() < 48) return;
+
+    // A word that differs at the break first sits under the small outer taps,
+    // so readings that fit the first beats may still part later
+    if (!force_choice && (fits > 1 || waiting) && observed_beats.size() < SETTLE_BEATS) begin
+      if (survivors.size() > 0) hypotheses = survivors;
+      return;
+    end
     if (winner < 0) begin
+      if (force_choice && waiting) return;
       fail($sformatf("stream: none of %0d readings of the accepted samples explains the beats %08h %08h %08h %08h %08h %08h %08h %08h",
                      hypotheses.size(), observed_beats[0], observed_beats[1], observed_beats[2], observed_beats[3],
                      observed_beats[4], observed_beats[5], observed_beats[6], observed_beats[7]));
       stream_explain_miss();
       stream_checking = 0;
+      observed_beats.delete();
       return;
     end
+    hypotheses = survivors;
     result = hypothesis_replay(hypotheses[winner], 1, stream_model, matched);
-    matched_beats += observed_beats.size();
+    matched_beats += matched;
     if (hb1_taps_found == 0) begin
       hb1_taps_found = hypotheses[winner].taps;
       note($sformatf("stream locked, HB1 with %0d taps", hb1_taps_found));
     end
-    if (expected_beats.size() > 0) begin
-      checkpoint_state = expected_states[0];
-    end else begin
-      checkpoint_state = stream_model;
+    if (hypotheses[winner].clear || hypotheses[winner].cut != 0) begin
+      note($sformatf("stream locked: cut %0d, resume %0d, %0d of %0d readings fit %0d beats",
+                     hypotheses[winner].cut, hypotheses[winner].resume, fits, hypotheses.size(), matched));
     end
-    checkpoint_pointer = stream_pointer;
-    observed_beats.delete();
+    repeat (matched) void'(observed_beats.pop_front());
     stream_locked = 1;
-    if (expected_states.size() == 0) checkpoint_state = stream_model;
   endfunction
 
   function automatic void stream_words_added();
@@ -871,12 +919,8 @@ module rancagua_adc_tb;
   function automatic void stream_expect_break(input bit clear, input int cut_low, input int cut_high,
                                               input int resume_low, input int resume_high);
     hypothesis_t hypothesis;
-    int first_taps;
-    int last_taps;
     // beats already matched stay, unmatched expectations are dropped
-    if (stream_locked && expected_states.size() > 0) begin
-      // keep the checkpoint at the last matched beat
-    end
+    stream_try_lock(1);
     stream_locked = 0;
     stream_checking = 1;
     expected_beats.delete();
@@ -885,7 +929,6 @@ module rancagua_adc_tb;
     hypotheses.delete();
     if (cut_low < checkpoint_pointer) cut_low = checkpoint_pointer;
     if (resume_low < 0) resume_low = 0;
-    first_taps = hb1_taps_found == 0 ? 0 : 0;
     for (int t = 0; t < 7; t++) begin
       if (hb1_taps_found != 0 && hb1_lengths[t] != hb1_taps_found) continue;
       if (!clear && hb1_taps_found == 0) continue;
@@ -945,7 +988,7 @@ module rancagua_adc_tb;
   bit held_valid = 0;
   longint beat_adc_edges[$];
 
-  always @(negedge dsp_clk) begin
+  always @(negedge dsp_clk) if (reset_acted) begin
     if (dsp_rst_n && scan_mode == 0) begin
       if (held_valid && !m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
       if (held_valid && m_axis_tvalid && m_axis_tdata !== held_data) fail("m_axis_tdata changed while TREADY was low");
@@ -968,7 +1011,7 @@ module rancagua_adc_tb;
   int dsp_reset_edges = 0;
   always @(posedge dsp_clk) begin
     dsp_reset_edges = dsp_rst_n ? 0 : dsp_reset_edges + 1;
-    if (dsp_reset_edges >= 3 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while the dsp domain is in reset");
+    if (reset_acted && dsp_reset_edges >= 3 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while the dsp domain is in reset");
   end
 
   // TREADY patterns
@@ -1009,11 +1052,11 @@ module rancagua_adc_tb;
   int axi_reset_edges = 0;
 
   always @(negedge axi_clk) begin
-    if (scan_mode == 0) begin
+    if (scan_mode == 0 && reset_acted) begin
       if (s_axil_awready !== s_axil_wready) fail("AWREADY and WREADY differ");
       if (axi_reset_edges >= 2 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
         fail("AXI4-Lite port not idle while the axi domain is in reset");
-      if (axi_rst_n && axi_reset_edges == 0) begin
+      if (axi_rst_n && axi_reset_edges == 0 && axi_edges_since_reset > RESET_SETTLE_EDGES) begin
         if (previous_bvalid_waiting && (!s_axil_bvalid || s_axil_bresp !== previous_bresp)) fail("BVALID or BRESP changed before BREADY");
         if (previous_rvalid_waiting && (!s_axil_rvalid || s_axil_rresp !== previous_rresp || s_axil_rdata !== previous_rdata))
           fail("RVALID, RRESP or RDATA changed before RREADY");
@@ -1031,7 +1074,15 @@ module rancagua_adc_tb;
     previous_rdata = s_axil_rdata;
   end
 
-  always @(posedge axi_clk) axi_reset_edges = axi_rst_n ? 0 : axi_reset_edges + 1;
+  int axi_edges_since_reset = 0;
+  int axi_reset_count = 0;
+
+  always @(posedge axi_clk) begin
+    axi_reset_edges = axi_rst_n ? 0 : axi_reset_edges + 1;
+    axi_edges_since_reset = axi_rst_n ? axi_edges_since_reset + 1 : 0;
+  end
+
+  always @(negedge axi_rst_n) axi_reset_count++;
 
   // AXI4-Lite master
 
@@ -1040,7 +1091,9 @@ module rancagua_adc_tb;
   task automatic engine_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               output logic [1:0] response);
     int waited;
+    int resets_seen;
     @(posedge axi_clk);
+    resets_seen = axi_reset_count;
     #(INPUT_DELAY_NS);
     s_axil_awaddr = address;
     s_axil_wdata = data;
@@ -1051,7 +1104,7 @@ module rancagua_adc_tb;
     response = ABORTED;
     forever begin
       @(negedge axi_clk);
-      if (!axi_rst_n) begin
+      if (!axi_rst_n || axi_reset_count != resets_seen) begin
         @(posedge axi_clk);
         #(INPUT_DELAY_NS);
         s_axil_awvalid = 0;
@@ -1078,7 +1131,7 @@ module rancagua_adc_tb;
     waited = 0;
     forever begin
       @(negedge axi_clk);
-      if (!axi_rst_n) begin
+      if (!axi_rst_n || axi_reset_count != resets_seen) begin
         write_outstanding = 0;
         s_axil_bready = 0;
         return;
@@ -1100,7 +1153,9 @@ module rancagua_adc_tb;
 
   task automatic engine_read(input logic [13:0] address, output logic [31:0] data, output logic [1:0] response);
     int waited;
+    int resets_seen;
     @(posedge axi_clk);
+    resets_seen = axi_reset_count;
     #(INPUT_DELAY_NS);
     s_axil_araddr = address;
     s_axil_arvalid = 1;
@@ -1109,7 +1164,7 @@ module rancagua_adc_tb;
     data = 0;
     forever begin
       @(negedge axi_clk);
-      if (!axi_rst_n) begin
+      if (!axi_rst_n || axi_reset_count != resets_seen) begin
         @(posedge axi_clk);
         #(INPUT_DELAY_NS);
         s_axil_arvalid = 0;
@@ -1132,7 +1187,7 @@ module rancagua_adc_tb;
     waited = 0;
     forever begin
       @(negedge axi_clk);
-      if (!axi_rst_n) begin
+      if (!axi_rst_n || axi_reset_count != resets_seen) begin
         read_outstanding = 0;
         s_axil_rready = 0;
         return;
@@ -1468,8 +1523,17 @@ module rancagua_adc_tb;
     for (int lane = 0; lane < 4; lane++) begin
       converter_phase[lane] = 0;
       converter_total[lane] = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        table_model[lane][entry] = 0;
+        stats_model_entries[lane][entry] = 0;
+      end
     end
-    #50;
+
+    // the synchronized resets act within a few edges of each clock
+    #20;
+    reset_acted = 1;
+    armed_edge = adc_edge;
+    #30;
     adc_rst_n = 1;
     dsp_rst_n = 1;
     axi_rst_n = 1;
@@ -1500,6 +1564,7 @@ module rancagua_adc_tb;
 
   task automatic finish_stream_check(input string when);
     wait_adc_edges(200);
+    stream_try_lock(1);
     if (!stream_locked && stream_checking) fail($sformatf("stream never locked %s (%0d beats seen)", when, observed_beat_count));
     if (observed_beats.size() > 0) fail($sformatf("%0d stream beats left unmatched %s", observed_beats.size(), when));
   endtask

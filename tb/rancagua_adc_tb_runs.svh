@@ -186,6 +186,8 @@
                                          output logic [31:0] read_data);
     bit write_done;
     bit read_done;
+    bit write_taken;
+    bit read_taken;
     int waited;
     @(posedge axi_clk);
     #(INPUT_DELAY_NS);
@@ -216,13 +218,17 @@
         read_done = 1;
         read_data = s_axil_rdata;
       end
+
+      // a transfer takes place on the next rising edge, so VALID stays up through it
+      write_taken = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+      read_taken = s_axil_arvalid && s_axil_arready;
       @(posedge axi_clk);
       #(INPUT_DELAY_NS);
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (write_taken) begin
         s_axil_awvalid = 0;
         s_axil_wvalid = 0;
       end
-      if (s_axil_arvalid && s_axil_arready) s_axil_arvalid = 0;
+      if (read_taken) s_axil_arvalid = 0;
       if (write_done) write_outstanding = 0;
       if (read_done) read_outstanding = 0;
     end
@@ -337,6 +343,11 @@
     end
     check_entries(0, 0, ENTRIES - 1);
     check_entries(1, 0, ENTRIES - 1);
+    bready_delay_max = 8;
+    repeat (6) begin
+      write_expect(DSP_CONTROL, 0, OKAY);
+      read_expect(DSP_STATUS, 1, 32'hFFFF0003, OKAY);
+    end
     bready_delay_max = 0;
 
     // staging register rules
@@ -426,7 +437,8 @@
     int last_sample;
     int found_first;
     int found_last;
-    bit match;
+    int mismatches;
+    int mismatch_base;
     logic [31:0] status;
 
     for (int k = 0; k < 64; k++) codes.push_back(10 + $urandom % 24);
@@ -478,28 +490,33 @@
         entry_read(1, lane, entry, read_back[lane][entry], response);
       end
     end
+    // Slide the window start and grow its end, counting entries that still differ from the readback
+    mismatch_base = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) if (read_back[lane][entry] !== baseline[lane][entry]) mismatch_base++;
+    end
     found_first = -1;
     found_last = -1;
     for (first_sample = 0; first_sample < sample_log.size() && found_first < 0; first_sample++) begin
-      for (last_sample = first_sample; last_sample < sample_log.size() && found_first < 0; last_sample++) begin
-        if (last_sample - first_sample < 200 || last_sample - first_sample > 450) continue;
-        match = 1;
-        for (int lane = 0; lane < 4 && match; lane++) begin
-          logic [63:0] sums[int];
-          for (int n = first_sample; n <= last_sample; n++) begin
-            int code;
-            code = sample_log[n].codes[lane];
-            if (!sums.exists(code)) sums[code] = baseline[lane][code];
-            sums[code] = statistics_add(sums[code], (lane % 2 == 0) ? sample_log[n].error[lane / 2] : -sample_log[n].error[lane / 2]);
-          end
-          for (int entry = 0; entry < ENTRIES && match; entry++) begin
-            expected = sums.exists(entry) ? sums[entry] : baseline[lane][entry];
-            if (read_back[lane][entry] !== expected) match = 0;
-          end
+      logic [63:0] sums[4][int];
+      for (int lane = 0; lane < 4; lane++) sums[lane].delete();
+      mismatches = mismatch_base;
+      for (last_sample = first_sample; last_sample < sample_log.size() && last_sample - first_sample <= 450; last_sample++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int code;
+          logic [63:0] entry_before;
+          logic [63:0] entry_after;
+          code = sample_log[last_sample].codes[lane];
+          entry_before = sums[lane].exists(code) ? sums[lane][code] : baseline[lane][code];
+          entry_after = statistics_add(entry_before, (lane % 2 == 0) ? sample_log[last_sample].error[lane / 2]
+                                                                     : -sample_log[last_sample].error[lane / 2]);
+          mismatches += int'(entry_after !== read_back[lane][code]) - int'(entry_before !== read_back[lane][code]);
+          sums[lane][code] = entry_after;
         end
-        if (match) begin
+        if (mismatches == 0 && last_sample - first_sample >= 200) begin
           found_first = first_sample;
           found_last = last_sample;
+          break;
         end
       end
     end
@@ -580,6 +597,22 @@
     write_expect(DSP_STATUS, 32'h2, OKAY);
     skipped_beats = 0;
     drops_allowed = 0;
+
+    // dsp_clk held: the FIFO fills, words are lost on the adc side and FIFO_OVERFLOW sets
+    read_expect(ADC_STATUS, 0, 32'h4, OKAY);
+    @(posedge adc_clk);
+    words_at_stop = cic_words.size();
+    pll_hold = 1;
+    #30.0;
+    pll_hold = 0;
+    request_stream_break(0, words_at_stop - 10, words_at_stop + 30, words_at_stop, words_at_stop + 60);
+    wait_beats(60, 1500);
+    read_expect(ADC_STATUS, 4, 32'h4, OKAY);
+    write_expect(ADC_STATUS, 32'hFFFFFFFB, OKAY);
+    read_expect(ADC_STATUS, 4, 32'h4, OKAY);
+    write_expect(ADC_STATUS, 32'h4, OKAY);
+    read_expect(ADC_STATUS, 0, 32'h4, OKAY);
+    if (skipped_beats != 0) fail("stream samples dropped at the port with TREADY high");
 
     // dsp stop with a beat waiting: it is still delivered, and nothing after it
     ready_mode = READY_LOW;
@@ -671,6 +704,19 @@
     stop_adc();
     check_entries(0, 80, 99);
 
+    // full-scale square wave: averages, half-bands and stream limit at both ends
+    codes.delete();
+    repeat (40) codes.push_back(102);
+    repeat (40) codes.push_back(103);
+    use_codes(codes, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      load_entry(0, lane, 102, make_entry(64'sd2147483647, -32768, 0));
+      load_entry(0, lane, 103, make_entry(-(64'sd2147483648), 32767, 0));
+    end
+    start_adc(0, 0);
+    wait_adc_edges(1200);
+    stop_adc();
+
     // convergence toward the tuning curves, slopes as loaded
     use_ring();
     load_curve_tables(40, 100, 1200, 0);
@@ -733,8 +779,12 @@
     int words_before;
     logic [31:0] data;
     logic [1:0] response;
-    // after a dsp reset every beat belongs to the new start
-    if (dsp) request_stream_break(1, 0, 0, cic_words.size() - 8, cic_words.size() + 160);
+    // after a dsp reset every beat belongs to the new start; beats that leave
+    // before the synchronized reset acts still belong to the old one
+    if (dsp) begin
+      repeat (RESET_SETTLE_EDGES) @(posedge dsp_clk);
+      request_stream_break(1, 0, 0, cic_words.size() - 8, cic_words.size() + 160);
+    end
     wait_adc_edges(LAG + 24);
     words_before = cic_words.size();
     if (adc) begin
@@ -786,6 +836,8 @@
     int kind;
     int step_written;
     bit access_done;
+    logic [63:0] entry_value;
+    logic [63:0] entry_after;
 
     use_ring();
     load_curve_tables(40, 100, 0, 1);
@@ -811,8 +863,13 @@
     dsp_rst_n = 0;
     #(DSP_RESET_MIN_NS);
     dsp_rst_n = 1;
-    request_stream_break(1, 0, 0, cic_words.size() - 8, cic_words.size() + 60);
-    axi_write(DSP_CONTROL, 1, response);
+    fork
+      begin
+        repeat (RESET_SETTLE_EDGES) @(posedge dsp_clk);
+        request_stream_break(1, 0, 0, cic_words.size() - 8, cic_words.size() + 60);
+      end
+      axi_write(DSP_CONTROL, 1, response);
+    join
     if (response !== OKAY) fail($sformatf("DSP_CONTROL write right after the dsp reset: response %0d", response));
     wait_adc_edges(40);
     read_expect(DSP_CONTROL, 1, 32'hFFFFFFFF, OKAY);
@@ -863,6 +920,28 @@
       end
       step_model = data;
     end
+
+    // a refused statistics write met by an adc reset in each cycle: always SLVERR, entry unchanged
+    entry_read(1, 0, 50, entry_value, response);
+    for (int offset = 0; offset < 14; offset++) begin
+      write_expect(ADC_CONTROL, 32'h4, OKAY);
+      fork
+        axi_write(entry_address(1, 0, 50, 1), 32'h5A5A0000 + offset, response);
+        begin
+          repeat (offset) @(posedge axi_clk);
+          #(($urandom % 1000) / 1000.0);
+          adc_rst_n = 0;
+          #(ADC_RESET_MIN_NS);
+          adc_rst_n = 1;
+        end
+      join
+      if (response !== SLVERR) fail($sformatf("statistics write with the window open, met by an adc reset: response %0d", response));
+      wait_adc_edges(80);
+    end
+    adc_reset_models();
+    entry_read(1, 0, 50, entry_after, response);
+    if (response !== OKAY || entry_after !== entry_value)
+      fail($sformatf("refused statistics write changed the entry: %016h, expected %016h", entry_after, entry_value));
 
     // minimum-length resets alone and together at every cycle of a FIFO transfer
     set_step(8);
