@@ -77,7 +77,7 @@ clock-report: $(RESULT_DIR)/6_cts.odb
 # Continuous integration
 # Steps joined by a comma run side by side, at most two at once, and every step runs
 # even when an earlier one failed. The equivalence step's name comes from tools/tools.mk.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_LOG_DIR := build/ci
 CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early
