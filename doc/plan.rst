@@ -222,6 +222,32 @@ shift       1            1          scan_clk                  scan_clk   chains 
 capture     1            0          two pulses at full rate   scan_clk   not captured
 =========== ============ ========== ========================= ========== =======================
 
+Area and outline
+----------------
+
+HB1_TAPS is the sizing parameter: every accepted length from 23 to 47 taps meets HB1's stopband with margin
+(99 dB to 110 dB against 80 dB), so the length trades only area. The first synthesis gave 41,083 cells with 31
+taps and 44,593 with 47, both below the planned 48,000, so HB1_TAPS is 47. With the third capture stage the
+block has 45,039 cells (run 03):
+
+============================ ========== ============================ ==========
+Unit                         Cells      Unit                         Cells
+============================ ========== ============================ ==========
+``u_halfband_decimator_2``   12,911     ``u_cic_decimator``          1,506
+``u_halfband_decimator_1``   11,400     ``u_sample_fifo``            1,183
+``u_tuning_correction_*``    4 x 1,490  ``u_split_pair_*``           2 x 851
+``u_code_statistics_*``      4 x 1,270  ``u_adc_registers``          886
+``u_front_end_*``            4 x 295    rest                         about 3,200
+============================ ========== ============================ ==========
+
+HB2 is the largest unit, since at 47 taps (the shortest length that reaches 70 dB between 0.3 and 0.5 of its
+input rate) it has as many products as HB1.
+
+The core is sized from the measured area after the scan swap: standard cells and the eight memories (2,247 um2)
+make 52% of it, and the core is 1.3 times as tall as wide. In run 03 that gave a die of 126.4 um by 164.2 um with
+a 2.16 um margin for the supply ring. Each lane band is then about 40 um tall, which holds a 33.6 um memory with
+room for the halo.
+
 Floorplan
 ---------
 
@@ -235,8 +261,11 @@ the sample FIFO at the boundary of the two fast domains, then HB1, HB2 and the s
 with the register port and the bridge's axi end beside them. The stream, AXI and dsp clock pins are on the east
 edge, scan on the south edge.
 
-Signals route on M1 to M7 and power on M8 and M9, with M1 rails and via stacks to an M8/M9 mesh that also reaches
-the memories' M4 supply pins.
+Signals route on M2 to M7 (M1 holds the rails) and power on M8 and M9. The rails reach M9 straps through via
+stacks, one VDD and VSS pair at most 20 um apart, with a pair centred on each memory so that the stacks land on
+its M4 supply pins. M8 carries only a ring round the core: straps across the rows on M8 left the rails of the
+other net unconnected within half a micron of each strap. The static drop at the workload's power is 0.78%
+(run 02), well inside 3%.
 
 Timing budgets
 --------------
