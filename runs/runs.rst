@@ -12,6 +12,7 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 01   trial clock tree          4df172f  -6.1 (pl.) -       +10.0      0.099 gp  -     9,918
 02   GDS, whole sign-off       834ad0b  +25.1      0       +7.6       0         0     10,522
 03   GDS, whole sign-off       bbece95  +13.5      0       +8.3       0         0     10,602
+04   SIGNOFF PASS              7fa6543  +13.5      0       +8.3       0         0     10,602
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.

@@ -13,6 +13,7 @@ rancagua_adc,exceptions,32
 rancagua_adc,hold_slack_ns,0.00826
 rancagua_adc,max_delays_ns,13.833
 rancagua_adc,period_ns,0.8333
+rancagua_adc,power_mw,41.441
 rancagua_adc,setup_slack_ns,0.013456
 rancagua_adc,synth_cells,45031
 rancagua_adc,timed_endpoints,75472
