@@ -153,7 +153,7 @@ gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
-	  $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
 	  test $$status -eq 0 -a $$own -eq 0
 
 SIGNOFF_CORES ?= 8

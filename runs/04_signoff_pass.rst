@@ -36,3 +36,9 @@ Not checked here: the two surviving mutants (a dsp stop one cycle after RUNNING 
 released one edge earlier) change only timing that the ports and the specification leave free. DROP_COUNT
 saturation at 65,535 is reached by no run. The memories' timing and power rest on a typical-only view with
 estimated figures, so their paths and the power are estimates.
+
+The RTL was frozen at commit a06cbf5 after this run: no sign-off check or own check called for a change, and
+the bench found no RTL fault.
+
+The clock report (``make clock-report``) was seen to fail on a bad input: with the skew limit set to 40 ps in a
+copy of the settings it failed all six domain and mode pairs.

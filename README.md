@@ -42,6 +42,12 @@ memories have a typical-only timing view and a stated power, so their paths and 
 metastability estimate at the counter capture rests on a regeneration constant measured for the plain
 falling-edge flop, not its scan twin; the LEF abstract and Liberty views of the block are not built yet.
 
+## RTL freeze
+
+The RTL is frozen at commit `a06cbf5`, the last change to `rtl/` (the third capture stage and the register
+port's write priority came just before it, from the measured upset rate and from the bench). Later RTL changes
+need a reason from a report, a review or a failing test, and a run record that gives it.
+
 ## Layout of the repository
 
 | Folder | Content |
