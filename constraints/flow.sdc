@@ -10,6 +10,7 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_
 
 set register_clock axi_clk
 source [file join $constraints_dir functional.sdc]
+source [file join $constraints_dir crossings.sdc]
 
 # scan_clk: test ports, against the scan_clk pin
 set test_inputs [get_ports {scan_in* scan_en scan_mode}]

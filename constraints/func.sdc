@@ -9,6 +9,7 @@ source [file join $constraints_dir common.sdc]
 
 set register_clock axi_clk
 source [file join $constraints_dir functional.sdc]
+source [file join $constraints_dir crossings.sdc]
 
 # Resets
 # Each reset is asynchronous and enters only its own reset synchronizer, which resolves the

@@ -1,4 +1,4 @@
-# Functional port budgets and domain crossings, for the modes in which the fast clocks run
+# Functional port budgets, for the modes in which the fast clocks run
 # Expects register_clock: the clock of the AXI4-Lite registers (axi_clk, or scan_clk behind the axi mux)
 
 source /opt/signoff/sdc.tcl
@@ -27,19 +27,3 @@ set_input_delay {*}$register_port_clock -max 1100 $register_inputs
 set_input_delay {*}$register_port_clock -min 0 $register_inputs
 set_output_delay {*}$register_port_clock -max 1100 $register_outputs
 set_output_delay {*}$register_port_clock -min 0 $register_outputs
-
-# Sample FIFO between adc_clk and dsp_clk
-# Gray pointers, the joint reset flags and the stored words cross between unrelated clocks. Each
-# path is held to one adc_clk period so that pointer bits arrive in order, and hold is not checked.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks dsp_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks adc_clk]
-set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks dsp_clk]
-set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks adc_clk]
-
-# Access bridge between the register clock and adc_clk
-# The request fields are held while the synchronized request is up, and the response fields while
-# the acknowledge is up, so these paths only need to settle within one adc_clk period.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks $register_clock] -to [get_clocks adc_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks $register_clock]
-set_false_path -hold -from [get_clocks $register_clock] -to [get_clocks adc_clk]
-set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks $register_clock]
