@@ -4,7 +4,7 @@
 set top [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rancagua_adc"}]
 set output_dir [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
 set threads [expr {[llength $argv] > 2 ? [lindex $argv 2] : 4}]
-set constraints [expr {[llength $argv] > 3 ? [lindex $argv 3] : "constraints/func.sdc"}]
+set constraints [expr {[llength $argv] > 3 ? [lindex $argv 3] : "constraints/synthesis.sdc"}]
 set platform $env(FLOW_HOME)/platforms/asap7
 file mkdir $output_dir
 set_thread_count $threads
