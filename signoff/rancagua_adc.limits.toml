@@ -99,3 +99,8 @@ max = 8.0
 [[goal]]
 figure = "bench_agc_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 52% starting utilization of cells and memories, 1.3 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 20800
