@@ -15,7 +15,10 @@ set result_dir    [setting RESULT_DIR build/rancagua_adc]
 set report_dir    $result_dir/reports
 
 # Kit
-set platform_dir  [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+if {[setting PLATFORM_DIR ""] eq "" && [setting FLOW_HOME ""] eq ""} {
+  error "set FLOW_HOME (or PLATFORM_DIR) to the flow installation that holds the asap7 platform"
+}
+set platform_dir  [setting PLATFORM_DIR [setting FLOW_HOME ""]/platforms/asap7]
 set lib_dir       $platform_dir/lib/NLDM
 set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
