@@ -34,9 +34,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Power and IR drop come from the sustained part of the workload run, after reset, table loading and settling
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # The register port takes whole words, so the byte address bits are not decoded
 [[allow]]
