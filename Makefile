@@ -70,9 +70,20 @@ check-placed: $(RESULT_DIR)/5_stitch.odb
 	$(PNR) scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_placed.log; exit $$status
 
-clock-report: $(RESULT_DIR)/6_cts.odb
-	$(PNR) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|domain|adc|dsp)" $(LOG_DIR)/clock_report.log; exit $$status
+# One session for each mode and corner, then the table of all of them
+clock-report: $(RESULT_DIR)/9_final.odb
+	@mkdir -p $(LOG_DIR)
+	@rm -f $(RESULT_DIR)/reports/clock_insertion.*
+	@for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
+	      > $(LOG_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done; \
+	CLOCK_MODE= $(PNR) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1; status=$$?; \
+	cat $(RESULT_DIR)/reports/clock_insertion.rpt 2>/dev/null \
+	  || echo "FAIL clock report: no report, see $(LOG_DIR)/clock_report.log"; \
+	exit $$status
 
 # Continuous integration
 # Steps joined by a comma run side by side, at most two at once, and every step runs
@@ -146,6 +157,7 @@ LAYOUT_LEFS := $(addprefix $(abspath $(PLATFORM_DIR))/lef/,asap7_tech_1x_201209.
 
 # The kit's technology file names its LEF relative to the DEF, so a copy names them all in full
 $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
@@ -158,8 +170,8 @@ signoff: gds
 
 SIGNOFF_CORES ?= 8
 
-# Layout picture for the README
-picture: $(RESULT_DIR)/$(DESIGN).gds
-	$(PYTHON_EXE) scripts/layout_picture.py $< runs/layout.png
+# Layout picture for the README, from the final database
+picture: $(RESULT_DIR)/9_final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULT_DIR)/9_final.def runs/layout.png $(LAYOUT_LEFS)
 
 include scripts/checks.mk

@@ -1,80 +1,371 @@
-# Insertion delay and skew per fast domain and mode, from a database with a clock tree
+# Insertion delay and skew of the fast domains on the routed layout, per mode and corner
 source flow/settings.tcl
 source flow/common.tcl
 
-set stage [setting CLOCK_STAGE 6_cts]
-open_stage $stage 1
-estimate_parasitics -placement
+set modes {func shift capture}
+set shift_clock scan_clk
+set insertion_limit [setting CLOCK_INSERTION_LIMIT $insertion_limit]
+set skew_limit [setting CLOCK_SKEW_LIMIT $skew_limit]
 
-# Latency lines of one clock at the slow corner: {min max skew} over the rising edges
-proc clock_latency {clock} {
-  set file [stage_report clock_latency_$clock.tmp]
-  report_clock_latency -clock [get_clocks $clock] -corner slow -digits 1 > $file
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  file delete $file
-  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*\n\s*([-0-9.]+)\s+skew} $text -> low high skew]} {
-    error "no latency of $clock in the report"
-  }
-  return [list $low $high $skew]
+proc session_file {mode corner} {
+  return [stage_report clock_insertion.$mode.$::corner_tag($corner).tsv]
 }
 
-# The scan_clk branch into the other domains is cut, so that scan_clk reaches one
-# domain only and its latency there is the shift insertion of that domain.
-set switches {
-  adc_clk u_adc_clock_controller
-  dsp_clk u_dsp_clock_controller
-  axi_clk u_axi_clock_mux
-}
-proc scan_branch_pins {domain} {
-  set pins {}
-  foreach {clock instance} $::switches {
-    if {$clock eq $domain} {
+# Register and memory clock pins reached from a clock port
+# Buffers, inverters, the clock switch and clock gates (through CLK only) are walked through.
+# A clock that reaches a register on any other pin ends there and is listed apart.
+proc clock_cone {port} {
+  set sinks {}
+  set others {}
+  set seen {}
+  set nets [get_nets -of_objects [get_ports $port]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set net_name [get_full_name $net]
+    if {[dict exists $seen $net_name]} {
       continue
     }
-    foreach pin [get_pins -hierarchical "${instance}*u_nand_b/B"] {
-      lappend pins $pin
+    dict set seen $net_name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $::clock_pins $name]} {
+        lappend sinks $name
+        continue
+      }
+      if {[dict exists $::register_cells [get_full_name $cell]]
+          || ([regexp {^ICG} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] ne "CLK")} {
+        lappend others $name
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend nets $next
+        }
+      }
     }
   }
-  if {$pins eq {}} {
-    error "no scan_clk branch found outside $domain"
-  }
-  return $pins
+  return [list $sinks $others]
 }
 
-set failures 0
-set report [open [stage_report clock_insertion.rpt] w]
-set header [format "%-8s %-8s %10s %10s %10s  %s" domain mode min_ps max_ps skew_ps verdict]
-puts $report $header
-puts $header
-foreach domain $fast_domains {
-  foreach mode {func capture shift} {
-    if {$mode eq "shift"} {
-      set cut [scan_branch_pins $domain]
-      set_disable_timing $cut
-      lassign [clock_latency scan_clk] low high skew
-      unset_disable_timing $cut
-    } else {
-      lassign [clock_latency $domain] low high skew
+# Active edge of a clock pin, from its clock-to-output arc or, for a write clock, from its checks
+proc active_edge {pin} {
+  set active ""
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" setup hold}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
     }
-    set ok [expr {$high <= $insertion_limit && $skew <= $skew_limit}]
-    if {!$ok} {
-      incr failures
-    }
-    set line [format "%-8s %-8s %10.1f %10.1f %10.1f  %s" $domain $mode $low $high $skew \
-      [expr {$ok ? "PASS" : "FAIL"}]]
-    puts $report $line
-    puts $line
   }
+  $edges finish
+  return $active
 }
-puts $report "limits: insertion $insertion_limit ps, skew $skew_limit ps; func budget $insertion_budget_func ps"
-close $report
-report_clock_skew -digits 1 >> [stage_report clock_insertion.rpt]
 
-if {$failures > 0} {
-  puts "FAIL clock report: $failures domain and mode pairs over the limits"
+# {clock ps}: latest arrival of the edge at the pin for each clock, from that clock's edge at its port
+proc late_arrivals {pin edge} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+      continue
+    }
+    set source [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time $source]) * 1e12}]
+    if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
+      dict set found $clock $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc give_up {text} {
+  puts "FAIL clock report: $text"
+  puts $::session "fault\t$::mode $::corner_tag($::corner): $text"
+  close $::session
   exit 1
 }
-puts "PASS clock report"
-exit 0
+
+# One mode at one corner
+set mode [setting CLOCK_MODE ""]
+set corner [setting CLOCK_CORNER ""]
+if {$mode ne ""} {
+  set start [clock milliseconds]
+  if {$mode ni $modes || $corner ni $corners} {
+    puts "FAIL clock report: CLOCK_MODE must be one of $modes and CLOCK_CORNER one of $corners"
+    exit 1
+  }
+  set session [open [session_file $mode $corner] w]
+
+  # Layout, parasitics and constraints
+  set odb_file $result_dir/9_final.odb
+  set spef_file $result_dir/$design_name.spef
+  foreach file [list $odb_file $spef_file] {
+    if {![file exists $file]} {
+      give_up "missing $file"
+    }
+  }
+  define_corners $corner
+  foreach file [corner_libraries $corner] {
+    read_liberty -corner $corner $file
+  }
+  read_db $odb_file
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+
+  foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+      give_up "clock [get_name $clock] is ideal"
+    }
+  }
+
+  # Annotation
+  # A driver whose net has no load (the unused carry outputs of the adders) has no wire to
+  # extract, so only a loaded net without parasitics fails the report.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set reported 0
+  set listed 0
+  set unloaded 0
+  set missing {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+      incr reported $count
+      continue
+    }
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      give_up "unparsed line of report_parasitic_annotation: $line"
+    }
+    incr listed
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set driver [get_pins -quiet $pattern]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $pattern]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      give_up "no net found for the unannotated driver $name"
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] == 0} {
+      incr unloaded
+    } else {
+      lappend missing [get_full_name $net]
+    }
+  }
+  if {$listed != $reported} {
+    give_up "report_parasitic_annotation counts $reported drivers and lists $listed"
+  }
+  if {[llength $missing] > 0} {
+    give_up "nets with loads but no parasitics in $spef_file: [llength $missing], such as [lrange $missing 0 4]"
+  }
+  puts $session "note\t$unloaded drivers without parasitics drive no load"
+
+  # Clock pins of every register and memory
+  set clock_pins {}
+  set register_cells {}
+  set memory_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] \
+    -filter "is_clock == 1"]
+  foreach pin [concat [all_registers -clock_pins] $memory_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+    dict set register_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+
+  # Domains
+  # Each fast port reaches the registers behind its own clock controller, and the registers of
+  # the controller itself, whatever the mode passes through the switches.
+  set member {}
+  foreach domain $fast_domains {
+    lassign [clock_cone $domain] sinks others
+    if {[llength $others] > 0} {
+      give_up "$domain reaches registers on pins other than their clock, such as [lrange $others 0 4]"
+    }
+    foreach name $sinks {
+      if {[dict exists $member $name]} {
+        give_up "$name is reached from both [dict get $member $name] and $domain"
+      }
+      dict set member $name $domain
+    }
+  }
+
+  # Arrivals
+  # In func and capture the domain's own clock times its registers, in shift scan_clk through the
+  # switch. The controller's own registers keep the port clock in shift and are left out there.
+  foreach domain $fast_domains {
+    set timed($domain) {}
+    set kept($domain) {}
+  }
+  dict for {name pin} $clock_pins {
+    set edge [active_edge $pin]
+    if {$edge eq ""} {
+      give_up "$name has no clocked arc"
+    }
+    set arrivals [late_arrivals $pin $edge]
+    if {![dict exists $member $name]} {
+      foreach domain $fast_domains {
+        if {[dict exists $arrivals $domain]} {
+          give_up "$domain reaches $name outside its own clock tree"
+        }
+      }
+      continue
+    }
+    set domain [dict get $member $name]
+    set clock [expr {$mode eq "shift" ? $shift_clock : $domain}]
+    foreach other [dict keys $arrivals] {
+      if {$other ni [list $clock $domain]} {
+        give_up "$other reaches $name in the $domain domain"
+      }
+    }
+    if {[dict exists $arrivals $clock]} {
+      lappend timed($domain) [list $name [dict get $arrivals $clock]]
+    } elseif {$mode eq "shift" && [dict exists $arrivals $domain]} {
+      lappend kept($domain) $name
+    } else {
+      give_up "$clock does not reach $name in $mode"
+    }
+  }
+
+  foreach domain $fast_domains {
+    set clock [expr {$mode eq "shift" ? $shift_clock : $domain}]
+    set pins [lsort -real -index 1 $timed($domain)]
+    if {[llength $pins] == 0} {
+      puts $session [join [list row $domain $clock 0 - - - -] \t]
+    } else {
+      lassign [lindex $pins 0] earliest low
+      lassign [lindex $pins end] latest high
+      puts $session [join [list row $domain $clock [llength $pins] \
+        [format %.1f $low] [format %.1f $high] $earliest $latest] \t]
+    }
+    if {[llength $kept($domain)] > 0} {
+      puts $session "note\t$mode: [llength $kept($domain)] $domain pins stay on the port clock (clock controller) and are left out"
+    }
+  }
+  puts $session "time\t[expr {([clock milliseconds] - $start) / 1000.0}]"
+  puts $session end
+  close $session
+  puts "clock report session $mode $corner_tag($corner) done"
+  exit 0
+}
+
+# Table of all sessions
+set faults {}
+set notes {}
+set seconds 0.0
+foreach mode $modes {
+  foreach corner $corners {
+    set file [session_file $mode $corner]
+    set tag $corner_tag($corner)
+    if {![file exists $file]} {
+      lappend faults "$mode $tag: no result, the session did not run"
+      continue
+    }
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    if {[lindex $lines end] ne "end" && [lsearch -glob $lines "fault\t*"] < 0} {
+      lappend faults "$mode $tag: the session did not finish"
+    }
+    foreach line $lines {
+      set fields [split $line \t]
+      switch -- [lindex $fields 0] {
+        row {
+          lassign $fields - domain clock count low high earliest latest
+          set result($domain,$mode,$tag) [list $clock $count $low $high $earliest $latest]
+        }
+        fault {
+          lappend faults [lindex $fields 1]
+        }
+        note {
+          if {[lindex $fields 1] ni $notes} {
+            lappend notes [lindex $fields 1]
+          }
+        }
+        time {
+          set seconds [expr {$seconds + [lindex $fields 1]}]
+        }
+        end {}
+        default {
+          lappend faults "$mode $tag: unparsed line in $file: $line"
+        }
+      }
+    }
+  }
+}
+
+set table [list [format "%-8s %-8s %-6s %-9s %6s %8s %8s %8s  %s" \
+  domain mode corner clock pins min_ps max_ps skew_ps verdict]]
+set places {}
+set over 0
+foreach domain $fast_domains {
+  foreach mode $modes {
+    foreach corner $corners {
+      set tag $corner_tag($corner)
+      if {![info exists result($domain,$mode,$tag)]} {
+        set result($domain,$mode,$tag) [list - - - - - -]
+      }
+      lassign $result($domain,$mode,$tag) clock count low high earliest latest
+      if {$count eq "-"} {
+        set verdict "FAIL no result"
+        set skew -
+      } elseif {$count == 0} {
+        set verdict "FAIL no pins"
+        set skew -
+      } else {
+        set skew [format %.1f [expr {$high - $low}]]
+        set reasons {}
+        if {$high > $insertion_limit} {
+          lappend reasons insertion
+        }
+        if {$skew > $skew_limit} {
+          lappend reasons skew
+        }
+        set verdict [expr {$reasons eq {} ? "PASS" : "FAIL [join $reasons { and }]"}]
+        lappend places [format "%-8s %-8s %-6s latest %s, earliest %s" $domain $mode $tag $latest $earliest]
+      }
+      if {$verdict ne "PASS"} {
+        incr over
+      }
+      lappend table [format "%-8s %-8s %-6s %-9s %6s %8s %8s %8s  %s" \
+        $domain $mode $tag $clock $count $low $high $skew $verdict]
+    }
+  }
+}
+
+set text [list \
+  "Clock insertion delay and skew: $result_dir/9_final.odb with $result_dir/$design_name.spef" \
+  "" \
+  "Each clock pin of a register or memory gives the late arrival of its active edge, counted from the" \
+  "clock's edge at its port, with the mode's constraints and their late derate. max_ps is the insertion" \
+  "delay, min_ps the earliest of the same late arrivals and skew_ps their spread at one corner." \
+  "" \
+  {*}$table \
+  "" \
+  "limits: insertion $insertion_limit ps, skew $skew_limit ps"]
+if {[llength $places] > 0} {
+  lappend text "" {*}$places
+}
+lappend text "" {*}$notes "sessions: [format %.0f $seconds] s in all"
+if {[llength $faults] > 0} {
+  lappend text "" {*}[lmap fault $faults { string cat "fault: " $fault }]
+}
+if {$over > 0 || [llength $faults] > 0} {
+  set status 1
+  lappend text "" "FAIL clock report: $over rows fail, [llength $faults] faults"
+} else {
+  set status 0
+  lappend text "" "PASS clock report: [llength $fast_domains] domains, [llength $modes] modes, [llength $corners] corners"
+}
+
+set report [open [stage_report clock_insertion.rpt] w]
+puts $report [join $text \n]
+close $report
+puts [join $text \n]
+exit $status
