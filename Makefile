@@ -175,3 +175,4 @@ picture: $(RESULT_DIR)/9_final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULT_DIR)/9_final.def runs/layout.png $(LAYOUT_LEFS)
 
 include scripts/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,68 @@
+# Hand-off views of the routed block, each read back once by the tool that takes it
+#
+# The views come from the final layout, which make builds first if its inputs changed.
+
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff-work
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_MODES := func shift capture
+HANDOFF_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_INPUTS := $(addprefix $(RESULT_DIR)/,9_final.odb 9_final.def $(DESIGN).gds)
+PYTHON_EXE ?= python3
+
+export HANDOFF_DIR HANDOFF_WORK
+
+# One router session: script, log name, settings; its PASS and FAIL lines are shown
+handoff_session = env $(3) $(PNR) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)" $(HANDOFF_LOGS)/$(2).log; \
+  if [ $$status -ne 0 ]; then grep -vE "^(PASS|FAIL)" $(HANDOFF_LOGS)/$(2).log | tail -5; echo "handoff: $(2) failed, see $(HANDOFF_LOGS)/$(2).log"; exit 1; fi
+
+# Files that must be there, and not empty
+handoff_present = for view in $(1); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+
+.PHONY: handoff
+handoff: gds
+	@$(call handoff_present,$(HANDOFF_INPUTS))
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@find $(HANDOFF_WORK) -maxdepth 1 -type f -delete 2>/dev/null || true
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@date +%s > $(HANDOFF_WORK)/start.txt
+	@echo "handoff: GDS, netlists and abstract"
+	@cp $(RESULT_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@$(call handoff_session,flow/handoff_layout.tcl,layout)
+	@$(PYTHON_EXE) scripts/handoff_lef.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/supply_shapes.txt \
+	  $(HANDOFF_DIR)/$(DESIGN).lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --obstruct $(HANDOFF_OBSTRUCTED) > $(HANDOFF_LOGS)/lef.log 2>&1 || { cat $(HANDOFF_LOGS)/lef.log; exit 1; }
+	@$(call handoff_present,$(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _physical.v .lef))
+	@echo "handoff: parasitics"
+	@$(call handoff_session,flow/handoff_spef.tcl,spef_SS,HANDOFF_CORNER=slow)
+	@$(call handoff_session,flow/handoff_spef.tcl,spef_FF,HANDOFF_CORNER=fast)
+	@$(call handoff_present,$(HANDOFF_DIR)/$(DESIGN)_SS.spef $(HANDOFF_DIR)/$(DESIGN)_FF.spef)
+	@if cmp -s $(HANDOFF_DIR)/$(DESIGN)_SS.spef $(HANDOFF_DIR)/$(DESIGN)_FF.spef; then \
+	  echo "handoff: SS and FF parasitics are equal"; \
+	  else echo "handoff: SS and FF parasitics differ in $$(diff $(HANDOFF_DIR)/$(DESIGN)_SS.spef $(HANDOFF_DIR)/$(DESIGN)_FF.spef | grep -c '^<') lines"; fi
+	@echo "handoff: constraints"
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,flow/handoff_sdc.tcl,sdc_$$mode,HANDOFF_MODE=$$mode); \
+	done
+	@$(call handoff_present,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) $(HANDOFF_WORK)/func_model.sdc)
+	@echo "handoff: timing models"
+	@$(call handoff_session,flow/handoff_model.tcl,model_SS,HANDOFF_CORNER=slow)
+	@$(call handoff_session,flow/handoff_model.tcl,model_FF,HANDOFF_CORNER=fast)
+	@$(call handoff_present,$(HANDOFF_DIR)/$(DESIGN)_func_SS.lib $(HANDOFF_DIR)/$(DESIGN)_func_FF.lib)
+	@echo "handoff: read-back"
+	@$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_DIR)/$(DESIGN).gds $(RESULT_DIR)/9_final.def --top $(DESIGN) \
+	  > $(HANDOFF_LOGS)/check_gds.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/check_gds.log; exit $$status
+	@$(call handoff_session,flow/handoff_check.tcl,check_netlist,HANDOFF_VIEW=netlist HANDOFF_NETLIST=logical)
+	@$(call handoff_session,flow/handoff_check.tcl,check_netlist_physical,HANDOFF_VIEW=netlist HANDOFF_NETLIST=physical)
+	@$(call handoff_session,flow/handoff_check.tcl,check_lef,HANDOFF_VIEW=lef)
+	@$(call handoff_session,flow/handoff_check.tcl,check_liberty_SS,HANDOFF_VIEW=liberty HANDOFF_CORNER=slow)
+	@$(call handoff_session,flow/handoff_check.tcl,check_liberty_FF,HANDOFF_VIEW=liberty HANDOFF_CORNER=fast)
+	@$(call handoff_session,flow/handoff_check.tcl,check_spef_SS,HANDOFF_VIEW=spef HANDOFF_CORNER=slow)
+	@$(call handoff_session,flow/handoff_check.tcl,check_spef_FF,HANDOFF_VIEW=spef HANDOFF_CORNER=fast)
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,flow/handoff_check.tcl,check_sdc_$${mode}_original,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=original); \
+	  $(call handoff_session,flow/handoff_check.tcl,check_sdc_$$mode,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=standalone); \
+	done
+	@ls -l $(HANDOFF_DIR)
+	@echo "handoff: every view written and read back in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start.txt) )) s"
