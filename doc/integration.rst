@@ -1,66 +1,202 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four copies of rancagua_adc, one per antenna path. The ports and
-registers are specified in ``interface.rst``.
+These notes are for the chip team that places four copies of rancagua_adc, one per antenna path. What the
+ports and registers do is specified in ``interface.rst``, and the plan in ``plan.rst`` derives the budgets
+quoted here. Figures come from run 05 (``runs/05_clean_checkout_signoff.rst``) unless another run is named.
 
 Views
 -----
 
-``make gds`` builds the layout, and the hand-off views come from the same run:
+``make handoff`` builds the views from the final database into ``build/handoff/`` and reads each one back with
+the tool that takes it. The target fails if a view cannot be written or read.
 
-======================== ==========================================================
-View                     File under ``build/rancagua_adc/``
-======================== ==========================================================
-GDS                      ``rancagua_adc.gds`` (memories as references to the kit's ``fakeregfile_128x64``)
-DEF                      ``9_final.def``
-Netlist                  ``rancagua_adc.v`` (fill and tap cells removed)
-SPEF                     ``rancagua_adc.spef`` (one RC corner, the only set of rules ASAP7 has)
-SDC                      ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` in the repository
-======================== ==========================================================
+=============================== ==================================================================================
+File                            Content
+=============================== ==================================================================================
+``rancagua_adc.gds``            Layout merged with the standard cells, as sign-off reads it. The eight
+                                ``fakeregfile_128x64`` cells are empty in the kit, so the memories have no layout
+``rancagua_adc.lef``            Abstract: outline, signal pins on M4 and M5 as placed, obstructions on M1 to M7
+                                with the pins cut out, VDD and VSS as the M8 ring and the M9 straps of the grid
+``rancagua_adc_func_SS.lib``    Timing model for func at SS 0.63 V 100 C (setup)
+``rancagua_adc_func_FF.lib``    Timing model for func at FF (hold)
+``rancagua_adc.v``              Final netlist without fill, decap and tap cells
+``rancagua_adc_physical.v``     Final netlist with every cell
+``rancagua_adc_SS.spef``,       Parasitics, each extracted in a session of its corner. ASAP7 has one set of
+``rancagua_adc_FF.spef``        extraction rules, so the two files carry the same capacitance on every net
+``rancagua_adc_func.sdc``,      Stand-alone constraints of each mode: no file is sourced, variables and reference
+``_shift.sdc``, ``_capture.sdc`` pins are resolved on this layout, and every exception keeps its reason as a comment
+=============================== ==================================================================================
 
-The LEF abstract and the Liberty timing views of the block are not built yet.
+The reference pin of a port budget is the register whose clock arrival lies nearest the mean at both corners.
+Sign-off chooses one pin per corner instead, so the stand-alone files give the same worst register slacks as
+the mode files, while a port slack can move by a few picoseconds (5.8 ps on func output setup at SS).
+
+What the timing models leave out:
+
+* Only func is modelled. ``scan_clk`` has no arcs, and ``scan_mode`` and ``scan_en`` are held at 0.
+* The models carry no on-chip variation. The top applies its own 5% derate to the block, as to any cell.
+* Exceptions with ``-to`` are not carried into a model, so in func ``scan_in`` and ``scan_out`` get
+  single-cycle arcs against the functional clocks, and the reset pins plain setup and hold arcs to their own
+  clock. Both are tighter than the block's own constraints.
+* The memories have a typical-only view. No port path passes through a memory, so the port arcs do not rest
+  on it, but the block's internal slack does (see What was not checked).
 
 Floorplan and pins
 ------------------
 
-The block is a rectangle 1.3 times as tall as wide, about 126 um by 164 um in the current layout. The converter
-ports, ``adc_clk``, ``adc_rst_n``, ``cnv_dither_*`` and ``agc_*`` are on the west edge, with each lane's
-``cnv_count_*`` inside its band (IA at the top, QB at the bottom) and the dither and tap pins at mid-height. The
-stream, AXI4-Lite, ``dsp_clk``, ``axi_clk`` and their resets are on the east edge, and the scan ports on the
-south edge. Pins are on M4 and M5. Signals inside the block use M1 to M7. The block's supply mesh is on M9 with
-straps of each net at most 20 um apart and a ring on M8, so the chip's grid connects on M9 and may route over
-the block on layers above M9 only.
+The die is 126.36 um by 164.16 um (20,743 um2), 1.30 times as tall as wide. The eight memories stand in one
+column at x = 42.6 um to 59.3 um, lanes IA, IB, QA and QB from top to bottom, each lane's table memory on the
+left and its statistics memory on the right. Signal pins are on M4 on the west and east edges and on M5 on the
+south edge. Signals inside the block use M2 to M7, so the chip may route over the block only above M9.
+
+=============================================== ==== ===== ============ ========================================
+Pins                                            Side Layer y (um)       Budget (against)
+=============================================== ==== ===== ============ ========================================
+``cnv_count_ia[44:0]``                          West M4    124.4-159.6  in 40 ps min, 330 ps max (adc_clk pin)
+``cnv_count_ib[44:0]``                          West M4    93.4-119.7   as above
+``cnv_count_qa[44:0]``                          West M4    44.4-70.8    as above
+``cnv_count_qb[44:0]``                          West M4    4.6-39.7     as above
+``cnv_dither_a[3:0]``, ``cnv_dither_b[3:0]``    West M4    71.3-92.8    out 0 ps min, 375 ps max (adc_clk pin)
+``agc_i[15:0]``, ``agc_q[15:0]``                West M4    73.5-90.7    out 0 ps min, 375 ps max (adc_clk pin)
+``adc_clk``, ``adc_rst_n``                      West M4    81.8, 82.3
+``m_axis_tdata[31:0]``, ``m_axis_tvalid``       East M4    4.9-55.8     out 0 ps min, 450 ps max (dsp_clk mean)
+``m_axis_tready``                               East M4    57.4         in 0 ps min, 500 ps max (dsp_clk mean)
+``dsp_clk``, ``dsp_rst_n``                      East M4    52.9, 54.3
+``s_axil_*``                                    East M4    60.5-159.6   in and out 0 ps min, 1100 ps max
+                                                                        (axi_clk mean)
+``axi_clk``, ``axi_rst_n``                      East M4    112.3, 113.2
+``scan_clk``, ``scan_mode``, ``scan_en``,       South M5   (x 2 to 124) in and out 0 ps min, 4 ns max
+``scan_in[15:0]``, ``scan_out[15:0]``                                   (scan_clk pin)
+=============================================== ==== ===== ============ ========================================
+
+Every input is timed with a BUFx4 driver (RVT) and every output with a 5 fF load. "Mean" means the budget
+counts from the mean clock arrival at the block's registers, so the chip must deliver ``dsp_clk`` and
+``axi_clk`` to the pins balanced against that arrival (255 ps at SS for dsp_clk in func).
 
 Clocks
 ------
 
-``adc_clk`` comes from the converter, which launches the counters on its own copy of the clock, 40 ps to 330 ps
-after the edge at our pin, and expects ``cnv_dither_*`` 375 ps before the next edge. Our insertion delay is
-therefore not hidden from the converter: it is about 240 ps at the slow corner and must not be balanced away by
-the chip's clock tree. ``dsp_clk`` and ``axi_clk`` come from the chip PLL with every ``axi_clk`` rising edge
-aligned with a ``dsp_clk`` rising edge. The stream and register ports are timed from the mean clock arrival
-inside the block, so the chip must balance ``dsp_clk`` and ``axi_clk`` to it.
+============ ========== ============================= ================================================
+Clock        Period     Uncertainty (setup, hold)     Source
+============ ========== ============================= ================================================
+``adc_clk``  833.3 ps   25 ps, 8 ps                   The converter's forwarded sample clock
+``dsp_clk``  1000 ps    30 ps, 8 ps                   Chip PLL, asynchronous to adc_clk
+``axi_clk``  2000 ps    60 ps, 8 ps                   Chip PLL, every rising edge on a dsp_clk rising edge
+``scan_clk`` 10 ns      300 ps, 8 ps                  Tester
+============ ========== ============================= ================================================
+
+The converter launches the counters and captures the dither on its own copy of ``adc_clk``, so the block's
+insertion delay is not hidden from it and the chip must not balance it away. At SS the converter-side output
+flops see the clock about 258 ps after the pin (func), and the worst output slack against the 375 ps budget
+is 42 ps (``cnv_dither_b[1]``). Insertion and skew per domain, on the routed layout with extracted parasitics
+(``make clock-report``):
+
+======== ======= ============== ============== ============
+Domain   Mode    SS insertion   FF insertion   Skew (SS/FF)
+======== ======= ============== ============== ============
+adc_clk  func    272.6 ps       170.9 ps       19.9/18.6 ps
+adc_clk  shift   244.1 ps       154.7 ps       14.2/16.1 ps
+adc_clk  capture 272.6 ps       170.9 ps       19.9/18.6 ps
+dsp_clk  func    254.7 ps       160.2 ps       20.0/17.0 ps
+dsp_clk  shift   244.2 ps       152.8 ps       10.0/9.5 ps
+dsp_clk  capture 254.7 ps       160.2 ps       20.0/17.0 ps
+======== ======= ============== ============== ============
+
+The limits are 350 ps of insertion and 80 ps of skew in every mode. The latest pin of each fast domain in func
+is the clock controller's scan_en synchronizer, which drives no port.
 
 Resets
 ------
 
-The three resets are asynchronous and active low, one per domain. Any low pulse that reaches the reset
-synchronizer starts the full reset sequence of both crossings. The clocks of a domain must run while its reset
-is low and for a short time after it, because release and the crossing sequences advance on clock edges.
+The three resets are asynchronous and active low, one per domain. A pin only has to set the asynchronous
+flops of its synchronizer, and the crossings then finish their own reset sequences from latched state. The
+clocks named below must run while the pin is low and for the recovery time after it.
+
+============= ============== ================== ==========================================================
+Pin           Low at least   Recovery           Clocks that must run
+============= ============== ================== ==========================================================
+``adc_rst_n`` 1 ns           about 32 ns        adc_clk and axi_clk (bridge), adc_clk and dsp_clk (FIFO)
+``dsp_rst_n`` 1 ns           about 20 ns        dsp_clk and adc_clk (FIFO)
+``axi_rst_n`` 2 ns           about 26 ns        axi_clk and adc_clk (bridge)
+============= ============== ================== ==========================================================
+
+The first transfer after each release, counted in edges of the domain's clock, is given in ``interface.rst``.
 
 Power
 -----
 
-The supply is one VDD and one VSS. The standard-cell power of the sustained workload is about 9.7 mW at the
-typical corner, plus 3 mW that the limits assume for each of the eight memories. The static drop inside the
-block, fed at its M9 pins, is 0.78% (run 02). The chip's own drop adds to it.
+The supply is one VDD and one VSS at 0.7 V. The chip's grid joins the block on its M9 straps, ten of each net,
+no more than 20 um apart.
+
+=================================================== =========== ==========================================
+Figure                                              Value       Source
+=================================================== =========== ==========================================
+Total, sustained workload, TT                       111.5 mW    sign-off, window 27,556 ns to 31,198 ns
+Standard cells of that total                        34.6 mW     sign-off (34.9 mW by the idle-ratio check)
+Memories of that total                              76.8 mW     estimate: the kit view's internal power
+                                                                (6.6 mW each) plus 3 mW each by the limits
+Standard cells, idle with both fast clocks running  2.68 mW     idle-ratio check, 7.7% of the workload
+Static drop inside the block, VDD and VSS           2.37%, 1.91% sign-off, fed at the block's M9 pins
+=================================================== =========== ==========================================
+
+The memory figures are estimates. The kit's register file has a typical-only view with invented power tables,
+and sign-off adds the 3 mW per memory of the limits on top of them, so the memory share is counted about
+three times over against the requirement's assumption (3 mW per table memory and 1 mW per statistics memory,
+16 mW in all). The static drop of 2.37% rests on that figure.
+
+The requirement allows 3% of static drop per rail, and the block's own drop adds to the chip grid's drop up to
+its M9 pins. At the present memory estimate the block takes 2.37% of the 3%, which leaves the chip 0.63% to
+the block's pins. With the memories at the requirement's 16 mW the block's share would be smaller.
 
 Test
 ----
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. The scan flops of
-ASAP7 have only an inverted output, so a chain inverts at every flop, and the tester's patterns must allow for
-it. ``scan_mode`` and ``scan_en`` may change only while every clock is quiet. In capture each fast domain gives
-exactly two pulses of its own clock after ``scan_en`` falls, so ``adc_clk`` and ``dsp_clk`` must keep running
-while ``scan_en`` is high, for the controller's synchronizer to arm.
+=========== ============ ========== ==================================================================
+Mode        scan_mode    scan_en    Clocks
+=========== ============ ========== ==================================================================
+shift       1            1          scan_clk reaches every scan flop through the clock switches
+capture     1            0          two pulses of adc_clk and of dsp_clk, one period apart; axi logic
+                                    on scan_clk
+=========== ============ ========== ==================================================================
+
+A pattern is applied as follows:
+
+#. With every clock quiet, set ``scan_mode`` and ``scan_en`` to 1.
+#. Shift with ``scan_clk`` (813 cycles for the longest chain). Keep ``adc_clk`` and ``dsp_clk`` running, so
+   that each clock controller's scan_en synchronizer sees the shift.
+#. With ``scan_clk`` low, set ``scan_en`` to 0. Each controller then passes exactly two pulses of its own clock,
+   one period apart (0.834 ns and 1.000 ns in the capture simulation of the final netlist). The axi logic
+   captures on a ``scan_clk`` pulse. Paths between domains are not captured.
+#. Set ``scan_en`` to 1 again and shift out while the next pattern shifts in.
+
+The scan flops of ASAP7 have only an inverted output, so each chain inverts at every flop. The tester must
+allow for it. The chains and their lengths:
+
+======= ========= ======= ======================= ======= ========= ======= ===========
+Chain   Domain    Flops   Falling-edge flops      Chain   Domain    Flops   Falling
+======= ========= ======= ======================= ======= ========= ======= ===========
+0       adc_clk   813     38                      8       dsp_clk   797     0
+1       adc_clk   813     33                      9       dsp_clk   797     0
+2       adc_clk   813     24                      10      dsp_clk   797     0
+3       adc_clk   813     32                      11      dsp_clk   797     0
+4       adc_clk   813     28                      12      dsp_clk   797     0
+5       adc_clk   813     23                      13      dsp_clk   797     0
+6       adc_clk   813     2                       14      dsp_clk   796     0
+7       dsp_clk   796     0                       15      axi_clk   185     0
+======= ========= ======= ======================= ======= ========= ======= ===========
+
+The falling-edge flops stand first in each adc chain, so a chain of 813 flops gives its pattern after 812
+``scan_clk`` cycles. The reset synchronizers' asynchronous flops, the clock controllers' state and the
+memories are not scanned.
+
+What was not checked
+--------------------
+
+* The memories' timing and power rest on the kit's typical-only view, derated by 10%, and on the stated power.
+  Their paths, the power and the drop are estimates.
+* No layout is drawn for the memories, so DRC and LVS see them as their LEF pins only. DRC ran on a sample of
+  the die's 10 um windows (run 05 lists them).
+* The abstract has not been used to route a top.
+* Metastability figures are computed from the characterized cells in ``plan.rst``. No silicon data backs them.
+* Timing of the block inside a chip (flat timing across the levels) is left to the chip team.
