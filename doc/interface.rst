@@ -295,6 +295,52 @@ Reset alone       Effect
 
 Minimum reset lengths are given in ``plan.rst`` together with their derivation.
 
+Leaving reset
+~~~~~~~~~~~~~
+
+Edges are counted on the domain's own clock, and edge 1 is the first rising edge after the pin rises. The
+release passes the two flops of the synchronizer and then the two flops that retime it for the logic, so the
+logic sees its reset for the last time on edge 4 and works normally from edge 5 on. The count is the same at
+every phase of the release. Only a release that comes less than the recovery time of the synchronizer's first
+flop before an edge may or may not count that edge, and the count is then one higher.
+
+The register port applies the access rules on the axi_clk edge after the address handshake, that is after the
+edge on which ARVALID and ARREADY (or AWVALID, AWREADY, WVALID and WREADY) are high. We call it the decision
+edge of the access.
+
+.. table:: First transfer after a release
+   :widths: 10 24 66
+
+   ============= ========================== ==============================================================
+   Pin           Port                       First transfer
+   ============= ========================== ==============================================================
+   ``axi_rst_n`` AXI4-Lite handshake        A request that is up at the release sees AWREADY and WREADY
+                                            (or ARREADY) high in the cycle after axi_clk edge 5, so its
+                                            handshake is on edge 6
+   ``dsp_rst_n`` DSP_CONTROL, DSP_STATUS    OKAY if the decision edge is dsp_clk edge 5 or later
+   ``adc_rst_n`` ADC registers, tables and  OKAY if the decision edge is the fourth axi_clk edge after
+                 statistics                 adc_clk edge 5 or later
+   ============= ========================== ==============================================================
+
+Because axi_clk edges fall on every second dsp_clk edge, the first dsp register access that passes is decided
+on dsp_clk edge 5 or 6, whichever carries an axi_clk edge. For example, with ``dsp_rst_n`` released 0.3 ns
+after an axi_clk edge, dsp_clk edge 5 falls between two axi_clk edges and the first access that passes is
+decided on edge 6. A release 1.3 ns after the axi_clk edge makes edge 5 itself an axi_clk edge.
+
+The adc logic and the adc end of the access bridge leave reset on adc_clk edge 5. The axi end sees this
+through its two-flop synchronizer on the second axi_clk edge after adc_clk edge 5 and opens on the third, so
+the fourth is the first decision edge that passes. In time that is 6 ns to 8 ns after adc_clk edge 5,
+depending on where adc_clk edge 5 falls between two axi_clk edges. An axi_clk edge less than a setup time
+after adc_clk edge 5 may or may not be counted. The rule holds when ``adc_rst_n`` has been low for at least
+its recovery time in ``plan.rst``, because the bridge has then finished its reset handshake and waits only
+for the adc logic. After a shorter pulse, and after an axi reset, the adc registers return with the recovery
+given there.
+
+Both fast domains are stopped after their reset, so neither the stream port nor the converter port moves on
+its own. ``m_axis_tvalid`` stays low until the first sample of a start leaves HB2, and the converter port
+takes its first valid sample as given in Run, stop and drain, after RUN = 1 has come through the bridge. The
+register accesses in the table are therefore the first transfers that show the end of each reset.
+
 Test modes
 ----------
 

@@ -158,6 +158,9 @@ module rancagua_adc_tb;
   always @(posedge axi_clk) axi_cycle++;
   always @(posedge dsp_clk) dsp_cycle++;
 
+  realtime adc_rise_time = 0.0;
+  always @(posedge adc_clk) adc_rise_time = $realtime;
+
   // Dither sequence and half-band coefficients
 
   logic [7:0] dither_sequence[];
@@ -987,6 +990,8 @@ module rancagua_adc_tb;
   logic [31:0] held_data;
   bit held_valid = 0;
   longint beat_adc_edges[$];
+  bit recording_beats = 0;
+  logic [31:0] recorded_beats[$];
 
   always @(negedge dsp_clk) if (reset_acted) begin
     if (dsp_rst_n && scan_mode == 0) begin
@@ -1004,6 +1009,7 @@ module rancagua_adc_tb;
         stream_compare();
         stream_try_lock();
       end
+      if (recording_beats) recorded_beats.push_back(m_axis_tdata);
     end
   end
 

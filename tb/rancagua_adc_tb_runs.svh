@@ -634,10 +634,81 @@
     request_stream_break(0, words_at_stop - 16, words_at_stop + 40, words_at_start - 8, words_at_start + 40);
     set_dsp_run(1);
     wait_beats(60, 1500);
+    short_dsp_runs();
     stop_adc();
     finish_stream_check("after the dsp restart");
     read_expect(ADC_STATUS, 1, 32'h5, OKAY);
     read_expect(DSP_STATUS, 0, 32'hFFFF0003, OKAY);
+  endtask
+
+  // Shortest dsp runs: DSP_RUN = 1 and DSP_RUN = 0 written back to back, and with one and two axi_clk
+  // cycles between them. Emptied half-bands before each run make its beats depend only on the words it took.
+
+  function automatic bit short_run_explained(input int first_low, input int first_high, output int first, output int count);
+    stream_state_t state;
+    logic [31:0] beat;
+    int produced;
+    for (first = first_low < 0 ? 0 : first_low; first <= first_high; first++) begin
+      stream_fresh(state, hb1_taps_found);
+      produced = 0;
+      for (count = 1; first + count <= cic_words.size() && produced < recorded_beats.size(); count++) begin
+        if (stream_feed(state, cic_words[first + count - 1], beat)) begin
+          if (beat != recorded_beats[produced]) break;
+          produced++;
+        end
+      end
+      if (produced == recorded_beats.size()) begin
+        count--;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic short_dsp_runs();
+    int words_at_start;
+    int beats_at_stop;
+    int first;
+    int count;
+    set_dsp_run(0);
+    wait_status(DSP_STATUS, 0, 1, 100);
+    wait_adc_edges(60);
+    stream_try_lock(1);
+    if (observed_beats.size() != 0) fail("beats left unmatched before the short dsp runs");
+    stream_checking = 0;
+    for (int gap = 0; gap < 3; gap++) begin
+      pulse_resets(0, 1, 0, 0.0);
+      wait_adc_edges(60);
+      dsp_reset_models();
+      recorded_beats.delete();
+      recording_beats = 1;
+      words_at_start = cic_words.size();
+      write_expect(DSP_CONTROL, 1, OKAY);
+      repeat (gap) @(posedge axi_clk);
+      write_expect(DSP_CONTROL, 0, OKAY);
+      wait_status(DSP_STATUS, 0, 1, 50);
+      beats_at_stop = recorded_beats.size();
+      wait_adc_edges(120);
+      recording_beats = 0;
+      if (recorded_beats.size() != beats_at_stop)
+        fail($sformatf("short dsp run (%0d axi cycles between the writes): %0d beats after DSP_STOPPED read 1",
+                       gap, recorded_beats.size() - beats_at_stop));
+      if (beats_at_stop == 0) fail($sformatf("short dsp run (%0d axi cycles between the writes) delivered no beat", gap));
+      else if (!short_run_explained(words_at_start - 24, cic_words.size() - 1, first, count))
+        fail($sformatf("short dsp run (%0d axi cycles between the writes): %0d beats from %08h match no run of accepted words",
+                       gap, beats_at_stop, recorded_beats[0]));
+      else note($sformatf("short dsp run (%0d axi cycles between the writes): %0d beats from words %0d to %0d",
+                          gap, beats_at_stop, first, first + count - 1));
+    end
+
+    // a fresh start for the checks that follow
+    pulse_resets(0, 1, 0, 0.0);
+    wait_adc_edges(60);
+    dsp_reset_models();
+    stream_checking = 1;
+    set_dsp_run(1);
+    request_stream_break(1, 0, 0, cic_words.size() - 8, cic_words.size() + 160);
+    wait_beats(60, 1500);
   endtask
 
   // lms: loop distances, collisions, convergence, step limits
@@ -828,6 +899,216 @@
     if (refused > 0) note($sformatf("read of %04h refused %0d times right after the reset", address, refused));
   endtask
 
+  // Release edges
+  //
+  // Every pin is released at eight phases. A read is placed so that the register port judges it on the
+  // first edge at which the rule lets it pass, or one axi_clk edge before, while the edges of the release
+  // are counted. The axi read is instead held up through the whole release.
+
+  localparam int RELEASE_PHASES = 8;
+  localparam real RELEASE_STEP_NS = 0.25;
+  localparam real ADC_RELEASE_LOW_NS = 40.0;
+  localparam real EDGE_MARGIN_NS = 0.02;
+
+  task automatic clock_edge_after(input int domain, input int count, output realtime at);
+    repeat (count) begin
+      case (domain)
+        0: @(posedge adc_clk);
+        1: @(posedge dsp_clk);
+        default: @(posedge axi_clk);
+      endcase
+    end
+    at = $realtime;
+  endtask
+
+  // ARVALID rises just after the axi_clk edge at present_at; judged_at is the edge after the handshake
+  task automatic judged_read(input logic [13:0] address, input realtime present_at, output realtime judged_at,
+                             output logic [1:0] response);
+    int waited;
+    judged_at = 0.0;
+    response = ABORTED;
+    if (present_at < $realtime) begin
+      fail($sformatf("directed read of %04h planned for %0.3f ns, which has passed", address, present_at));
+      return;
+    end
+    #(present_at + INPUT_DELAY_NS - $realtime);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1;
+    s_axil_rready = 1;
+    waited = 0;
+    do begin
+      @(negedge axi_clk);
+      waited++;
+    end while (!s_axil_arready && waited < 100);
+    if (!s_axil_arready) begin
+      fail($sformatf("directed read of %04h not accepted", address));
+      s_axil_arvalid = 0;
+      s_axil_rready = 0;
+      return;
+    end
+    @(posedge axi_clk);
+    read_outstanding = 1;
+    #(INPUT_DELAY_NS);
+    s_axil_arvalid = 0;
+    @(posedge axi_clk);
+    judged_at = $realtime;
+    waited = 0;
+    while (!s_axil_rvalid && waited < ACCESS_TIMEOUT_CYCLES) begin
+      @(negedge axi_clk);
+      waited++;
+    end
+    if (!s_axil_rvalid) fail($sformatf("no response to the directed read of %04h", address));
+    else begin
+      response = s_axil_rresp;
+      if (response !== OKAY && s_axil_rdata !== 0) fail($sformatf("read of %04h with SLVERR returned %08h", address, s_axil_rdata));
+    end
+    @(posedge axi_clk);
+    read_outstanding = 0;
+    #(INPUT_DELAY_NS);
+    s_axil_rready = 0;
+  endtask
+
+  // axi: a read held up through the release gets ARREADY in the cycle after edge 5
+  task automatic release_axi(input real phase_ns);
+    int ready_edge;
+    int waited;
+    logic [1:0] response;
+    @(posedge axi_clk);
+    #(INPUT_DELAY_NS);
+    axi_rst_n = 0;
+
+    // raised once the port is in reset, so that no handshake slips in before the reset acts
+    repeat (3) @(posedge axi_clk);
+    #(INPUT_DELAY_NS);
+    s_axil_araddr = DSP_STATUS;
+    s_axil_arvalid = 1;
+    s_axil_rready = 1;
+    repeat (2) @(posedge axi_clk);
+    #(phase_ns);
+    axi_rst_n = 1;
+    ready_edge = 0;
+    for (int edge_number = 1; edge_number <= 8 && ready_edge == 0; edge_number++) begin
+      @(posedge axi_clk);
+      @(negedge axi_clk);
+      if (s_axil_arready) ready_edge = edge_number;
+    end
+    if (ready_edge != 5) fail($sformatf("axi release at phase %.2f ns: ARREADY first high after axi_clk edge %0d, specified 5",
+                                        phase_ns, ready_edge));
+    @(posedge axi_clk);
+    read_outstanding = 1;
+    #(INPUT_DELAY_NS);
+    s_axil_arvalid = 0;
+    waited = 0;
+    do begin
+      @(negedge axi_clk);
+      waited++;
+    end while (!s_axil_rvalid && waited < 100);
+    response = s_axil_rresp;
+    if (!s_axil_rvalid || response !== OKAY) fail($sformatf("DSP_STATUS read taken at the axi release: response %0d", response));
+    @(posedge axi_clk);
+    read_outstanding = 0;
+    #(INPUT_DELAY_NS);
+    s_axil_rready = 0;
+    #40.0;
+  endtask
+
+  // dsp: DSP_STATUS passes when judged on dsp_clk edge 5 or later
+  task automatic release_dsp(input real phase_ns, input bit early);
+    realtime base;
+    realtime release_time;
+    realtime fifth_edge;
+    realtime open_edge;
+    realtime judged;
+    logic [1:0] response;
+    logic [1:0] expected;
+    @(posedge axi_clk);
+    base = $realtime;
+    #(INPUT_DELAY_NS);
+    dsp_rst_n = 0;
+
+    // dsp_clk edges fall on base + whole ns, axi_clk edges on every second one
+    release_time = base + 4.0 + phase_ns;
+    fifth_edge = base + $ceil(4.0 + phase_ns) + 4.0;
+    open_edge = base + 2.0 * $ceil((fifth_edge - base) / 2.0);
+    fork
+      begin
+        #(release_time - $realtime);
+        dsp_rst_n = 1;
+        clock_edge_after(1, 5, fifth_edge);
+      end
+      judged_read(DSP_STATUS, open_edge - (early ? 8.0 : 6.0), judged, response);
+    join
+    expected = judged >= fifth_edge - 0.001 ? OKAY : SLVERR;
+    if (response !== expected)
+      fail($sformatf("dsp release at phase %.2f ns: DSP_STATUS judged %.3f ns after dsp_clk edge 5 answered %0d, expected %0d",
+                     phase_ns, judged - fifth_edge, response, expected));
+    dsp_reset_models();
+    #30.0;
+  endtask
+
+  // adc: the bridge opens on the third axi_clk edge after adc_clk edge 5, so an adc access judged on the fourth
+  // passes. The release is placed so that adc_clk edge 5 falls offset_ns before an axi_clk edge.
+  task automatic release_adc(input real offset_ns, input real lead_ns, input bit early);
+    realtime base;
+    realtime release_time;
+    realtime candidate;
+    realtime fifth_edge;
+    realtime sync_edge;
+    realtime judged;
+    real best;
+    logic [1:0] response;
+    logic [1:0] expected;
+    @(posedge axi_clk);
+    base = $realtime;
+    #(INPUT_DELAY_NS);
+    adc_rst_n = 0;
+    #(ADC_RELEASE_LOW_NS - 2.0);
+
+    // adc_clk keeps its own phase to axi_clk, so pick the edge 5 that comes closest to the wanted offset
+    best = 10.0;
+    candidate = adc_rise_time + 6.0 * adc_period_ns;
+    repeat (24) begin
+      sync_edge = base + 2.0 * $floor((candidate - base) / 2.0) + 2.0;
+      if ((sync_edge - candidate - offset_ns) ** 2 < best) begin
+        best = (sync_edge - candidate - offset_ns) ** 2;
+        fifth_edge = candidate;
+      end
+      candidate += adc_period_ns;
+    end
+    release_time = fifth_edge - 4.0 * adc_period_ns - lead_ns;
+    sync_edge = base + 2.0 * $floor((fifth_edge - base) / 2.0) + 2.0;
+    if (sync_edge - fifth_edge < EDGE_MARGIN_NS || sync_edge - fifth_edge > 2.0 - EDGE_MARGIN_NS)
+      fail($sformatf("adc release: no adc_clk edge clear of the axi_clk edges near an offset of %.2f ns", offset_ns));
+    fork
+      begin
+        #(release_time - $realtime);
+        adc_rst_n = 1;
+        clock_edge_after(0, 5, fifth_edge);
+        clock_edge_after(2, 1, sync_edge);
+      end
+      judged_read(ADC_STATUS, sync_edge - (early ? 2.0 : 0.0), judged, response);
+    join
+    expected = judged >= sync_edge + 6.0 - 0.001 ? OKAY : SLVERR;
+    if (response !== expected)
+      fail($sformatf("adc release %.2f ns before an adc_clk edge: ADC_STATUS judged %.3f ns after the first axi_clk edge past adc_clk edge 5 (%.3f ns after it) answered %0d, expected %0d",
+                     lead_ns, judged - sync_edge, sync_edge - fifth_edge, response, expected));
+    adc_reset_models();
+    recent_updates.delete();
+    #20.0;
+  endtask
+
+  task automatic check_release_edges();
+    for (int phase = 0; phase < RELEASE_PHASES; phase++) begin
+      release_axi(0.1 + RELEASE_STEP_NS * phase);
+      for (int early = 0; early < 2; early++) begin
+        release_dsp(0.1 + RELEASE_STEP_NS * phase, early);
+        release_adc(0.15 + 0.24 * phase, 0.05 + 0.1 * phase, early);
+      end
+    end
+    first_access_after_reset(ADC_CONTROL, 0);
+    note($sformatf("release edges checked at %0d phases", RELEASE_PHASES));
+  endtask
+
   task automatic run_resets();
     logic [1:0] response;
     logic [31:0] data;
@@ -961,6 +1242,11 @@
     stop_adc();
     check_entries(0, 40, 100);
     note($sformatf("%0d resets with recovery", resets_done));
+
+    // exact release edges of each domain, both fast domains stopped
+    set_dsp_run(0);
+    wait_status(DSP_STATUS, 0, 1, 100);
+    check_release_edges();
   endtask
 
   // reset_tables: adc resets at random phases never corrupt an entry
