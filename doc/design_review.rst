@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by reading concrete cases through it. Each fault that could be
 shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
-of the plan.
+of the plan, and rows R16 to R22 from a reading of the landed repository and its runs.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -49,10 +49,10 @@ of the plan.
                                                                                                      all-one and random
                                                                                                      shift patterns
    R6   adc_rst_n alone in mid-traffic resets only the       serious   A reset on either side holds  bench ``test=resets``:
-        FIFO's write pointer: 0111 to 0000 changes three Gray          both ends of each crossing in each reset alone at
-        bits at once, so the reader sees values the writer             reset; the reader is released its minimum length in
-        never held, and the bridge loses or invents an access.         before the writer.            every cycle of a FIFO
-                                                                                                     transfer and a bridge
+        FIFO's write pointer: 0111 to 0000 changes three               both ends of each crossing in each reset alone at
+        Gray bits at once, so the reader sees values the               reset; the reader is released its minimum length in
+        writer never held, and the bridge loses or invents             before the writer.            every cycle of a FIFO
+        an access.                                                                                   transfer and a bridge
                                                                                                      handshake
    R7   adc_clk insertion in LVT: about 160 ps in the pin    serious   Whole fast clock paths in     placed run with a
         buffer, switch, pulse gate and root gate and 150 ps            SLVT, 130 ps to the root gate trial tree: insertion
@@ -89,8 +89,33 @@ of the plan.
                                                                                                      setting with a
                                                                                                      converter model of
                                                                                                      that latency
-   R15  An asynchronously asserted reset used as            serious   Every reset used              bench ``test=resets``:
+   R15  An asynchronously asserted reset used as             serious   Every reset used              bench ``test=resets``:
         synchronous data splits a write address, so a table            synchronously is also         tables read back after
         word lands on another entry.                                   synchronized on assertion.    resets at random
                                                                                                      phases
+   R16  Power and IR drop were averaged over the whole       moderate  Power and drop are taken over sign-off power and ir,
+        workload run, mostly reset, table loading and                  the workload's sustained      run 05: 111.5 mW, drop
+        settling, so the sign-off figure held about 10 mW of           window, named by the bench's  2.37%
+        standard cells against 35 mW in sustained operation.           FIGURE lines.
+   R17  Skew and insertion came from the tree-stage database moderate  The clock report reads the    make clock-report in
+        with estimated wires and the flow's SDC, not the               final database with extracted make signoff, run 05
+        finished layout in each mode.                                  SPEF and each mode's SDC, per
+                                                                       corner, at every register and
+                                                                       memory clock pin.
+   R18  Crossing bounds covered whole clock pairs, so a new  serious   Each bound names its          path listing per clock
+        path between adc_clk and dsp_clk, or the register              crossing's launch and capture pair, run 05; sign-off
+        clock and adc_clk, would be held to 833 ps and pass.           registers; synthesis alone    crossings
+                                                                       keeps clock-pair bounds.
+   R19  Mutant 14 (one reset synchronizer stage stuck)       moderate  The specification gives that  mutants, 29 of 30
+        survived because no edge of the first transfer after           edge per domain; the bench
+        a release was specified.                                       checks it exactly at eight
+                                                                       release phases.
+   R20  A clean checkout stopped before synthesis: the       moderate  The rule makes its folder.    run 05, make signoff
+        KLayout technology copy was written into a folder                                            from a fresh clone
+        that did not exist yet.
+   R21  The flow's kit path fell back to a fixed machine     minor     The path comes from FLOW_HOME every layout stage
+        folder.                                                        or PLATFORM_DIR, and the flow
+                                                                       stops without them.
+   R22  DRC saw 45 of the die's 221 windows in one run.      minor     Four more draws of windows,   runs 05 and 06 records
+                                                                       each with its own seed.
    ==== ==================================================== ========= ============================= ======================

@@ -11,22 +11,22 @@ Views
 ``make handoff`` builds the views from the final database into ``build/handoff/`` and reads each one back with
 the tool that takes it. The target fails if a view cannot be written or read.
 
-=============================== ==================================================================================
-File                            Content
-=============================== ==================================================================================
-``rancagua_adc.gds``            Layout merged with the standard cells, as sign-off reads it. The eight
-                                ``fakeregfile_128x64`` cells are empty in the kit, so the memories have no layout
-``rancagua_adc.lef``            Abstract: outline, signal pins on M4 and M5 as placed, obstructions on M1 to M7
-                                with the pins cut out, VDD and VSS as the M8 ring and the M9 straps of the grid
-``rancagua_adc_func_SS.lib``    Timing model for func at SS 0.63 V 100 C (setup)
-``rancagua_adc_func_FF.lib``    Timing model for func at FF (hold)
-``rancagua_adc.v``              Final netlist without fill, decap and tap cells
-``rancagua_adc_physical.v``     Final netlist with every cell
-``rancagua_adc_SS.spef``,       Parasitics, each extracted in a session of its corner. ASAP7 has one set of
-``rancagua_adc_FF.spef``        extraction rules, so the two files carry the same capacitance on every net
-``rancagua_adc_func.sdc``,      Stand-alone constraints of each mode: no file is sourced, variables and reference
+================================ ==================================================================================
+File                             Content
+================================ ==================================================================================
+``rancagua_adc.gds``             Layout merged with the standard cells, as sign-off reads it. The eight
+                                 ``fakeregfile_128x64`` cells are empty in the kit, so the memories have no layout
+``rancagua_adc.lef``             Abstract: outline, signal pins on M4 and M5 as placed, obstructions on M1 to M7
+                                 with the pins cut out, VDD and VSS as the M8 ring and the M9 straps of the grid
+``rancagua_adc_func_SS.lib``     Timing model for func at SS 0.63 V 100 C (setup)
+``rancagua_adc_func_FF.lib``     Timing model for func at FF (hold)
+``rancagua_adc.v``               Final netlist without fill, decap and tap cells
+``rancagua_adc_physical.v``      Final netlist with every cell
+``rancagua_adc_SS.spef``,        Parasitics, each extracted in a session of its corner. ASAP7 has one set of
+``rancagua_adc_FF.spef``         extraction rules, so the two files carry the same capacitance on every net
+``rancagua_adc_func.sdc``,       Stand-alone constraints of each mode: no file is sourced, variables and reference
 ``_shift.sdc``, ``_capture.sdc`` pins are resolved on this layout, and every exception keeps its reason as a comment
-=============================== ==================================================================================
+================================ ==================================================================================
 
 The reference pin of a port budget is the register whose clock arrival lies nearest the mean at both corners.
 Sign-off chooses one pin per corner instead, so the stand-alone files give the same worst register slacks as
@@ -50,25 +50,25 @@ column at x = 42.6 um to 59.3 um, lanes IA, IB, QA and QB from top to bottom, ea
 left and its statistics memory on the right. Signal pins are on M4 on the west and east edges and on M5 on the
 south edge. Signals inside the block use M2 to M7, so the chip may route over the block only above M9.
 
-=============================================== ==== ===== ============ ========================================
-Pins                                            Side Layer y (um)       Budget (against)
-=============================================== ==== ===== ============ ========================================
-``cnv_count_ia[44:0]``                          West M4    124.4-159.6  in 40 ps min, 330 ps max (adc_clk pin)
-``cnv_count_ib[44:0]``                          West M4    93.4-119.7   as above
-``cnv_count_qa[44:0]``                          West M4    44.4-70.8    as above
-``cnv_count_qb[44:0]``                          West M4    4.6-39.7     as above
-``cnv_dither_a[3:0]``, ``cnv_dither_b[3:0]``    West M4    71.3-92.8    out 0 ps min, 375 ps max (adc_clk pin)
-``agc_i[15:0]``, ``agc_q[15:0]``                West M4    73.5-90.7    out 0 ps min, 375 ps max (adc_clk pin)
-``adc_clk``, ``adc_rst_n``                      West M4    81.8, 82.3
-``m_axis_tdata[31:0]``, ``m_axis_tvalid``       East M4    4.9-55.8     out 0 ps min, 450 ps max (dsp_clk mean)
-``m_axis_tready``                               East M4    57.4         in 0 ps min, 500 ps max (dsp_clk mean)
-``dsp_clk``, ``dsp_rst_n``                      East M4    52.9, 54.3
-``s_axil_*``                                    East M4    60.5-159.6   in and out 0 ps min, 1100 ps max
-                                                                        (axi_clk mean)
-``axi_clk``, ``axi_rst_n``                      East M4    112.3, 113.2
-``scan_clk``, ``scan_mode``, ``scan_en``,       South M5   (x 2 to 124) in and out 0 ps min, 4 ns max
-``scan_in[15:0]``, ``scan_out[15:0]``                                   (scan_clk pin)
-=============================================== ==== ===== ============ ========================================
+=============================================== ===== ===== ============ ========================================
+Pins                                            Side  Layer y (um)       Budget (against)
+=============================================== ===== ===== ============ ========================================
+``cnv_count_ia[44:0]``                          West  M4    124.4-159.6  in 40 ps min, 330 ps max (adc_clk pin)
+``cnv_count_ib[44:0]``                          West  M4    93.4-119.7   as above
+``cnv_count_qa[44:0]``                          West  M4    44.4-70.8    as above
+``cnv_count_qb[44:0]``                          West  M4    4.6-39.7     as above
+``cnv_dither_a[3:0]``, ``cnv_dither_b[3:0]``    West  M4    71.3-92.8    out 0 ps min, 375 ps max (adc_clk pin)
+``agc_i[15:0]``, ``agc_q[15:0]``                West  M4    73.5-90.7    out 0 ps min, 375 ps max (adc_clk pin)
+``adc_clk``, ``adc_rst_n``                      West  M4    81.8, 82.3
+``m_axis_tdata[31:0]``, ``m_axis_tvalid``       East  M4    4.9-55.8     out 0 ps min, 450 ps max (dsp_clk mean)
+``m_axis_tready``                               East  M4    57.4         in 0 ps min, 500 ps max (dsp_clk mean)
+``dsp_clk``, ``dsp_rst_n``                      East  M4    52.9, 54.3
+``s_axil_*``                                    East  M4    60.5-159.6   in and out 0 ps min, 1100 ps max
+                                                                         (axi_clk mean)
+``axi_clk``, ``axi_rst_n``                      East  M4    112.3, 113.2
+``scan_clk``, ``scan_mode``, ``scan_en``,       South M5    (x 2 to 124) in and out 0 ps min, 4 ns max
+``scan_in[15:0]``, ``scan_out[15:0]``                                    (scan_clk pin)
+=============================================== ===== ===== ============ ========================================
 
 Every input is timed with a BUFx4 driver (RVT) and every output with a 5 fF load. "Mean" means the budget
 counts from the mean clock arrival at the block's registers, so the chip must deliver ``dsp_clk`` and
@@ -129,16 +129,16 @@ Power
 The supply is one VDD and one VSS at 0.7 V. The chip's grid joins the block on its M9 straps, ten of each net,
 no more than 20 um apart.
 
-=================================================== =========== ==========================================
-Figure                                              Value       Source
-=================================================== =========== ==========================================
-Total, sustained workload, TT                       111.5 mW    sign-off, window 27,556 ns to 31,198 ns
-Standard cells of that total                        34.6 mW     sign-off (34.9 mW by the idle-ratio check)
-Memories of that total                              76.8 mW     estimate: the kit view's internal power
-                                                                (6.6 mW each) plus 3 mW each by the limits
-Standard cells, idle with both fast clocks running  2.68 mW     idle-ratio check, 7.7% of the workload
+=================================================== ============ ==========================================
+Figure                                              Value        Source
+=================================================== ============ ==========================================
+Total, sustained workload, TT                       111.5 mW     sign-off, window 27,556 ns to 31,198 ns
+Standard cells of that total                        34.6 mW      sign-off (34.9 mW by the idle-ratio check)
+Memories of that total                              76.8 mW      estimate: the kit view's internal power
+                                                                 (6.6 mW each) plus 3 mW each by the limits
+Standard cells, idle with both fast clocks running  2.68 mW      idle-ratio check, 7.7% of the workload
 Static drop inside the block, VDD and VSS           2.37%, 1.91% sign-off, fed at the block's M9 pins
-=================================================== =========== ==========================================
+=================================================== ============ ==========================================
 
 The memory figures are estimates. The kit's register file has a typical-only view with invented power tables,
 and sign-off adds the 3 mW per memory of the limits on top of them, so the memory share is counted about

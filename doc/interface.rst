@@ -14,31 +14,31 @@ Ports
 .. table:: Ports
    :widths: 22 6 14 58
 
-   ===================================== ===== ============== ===============================================
-   Port                                  Dir   Clock          Function
-   ===================================== ===== ============== ===============================================
-   ``adc_clk``                           in                   Sample clock forwarded by the converter, 1.2 GHz
-   ``adc_rst_n``                         in    async          adc domain reset, active low
-   ``cnv_count_ia[44:0]`` (also ib,      in    adc_clk        Fifteen 3-bit Gray phase counters per sub-ADC,
-   qa, qb)                                                    counter k on bits [3k+2:3k]
-   ``cnv_dither_a[3:0]``,                out   adc_clk        Dither for the A halves (IA, QA) and the B halves
-   ``cnv_dither_b[3:0]``                                      (IB, QB), signed
-   ``agc_i[15:0]``, ``agc_q[15:0]``      out   adc_clk        Averaged I and Q sample for the fast gain control,
-                                                              0 when no valid sample
-   ``dsp_clk``                           in                   Decimator clock, 1.0 GHz, asynchronous to adc_clk
-   ``dsp_rst_n``                         in    async          dsp domain reset, active low
-   ``m_axis_tdata[31:0]``                out   dsp_clk        I in [15:0], Q in [31:16], signed
-   ``m_axis_tvalid``, ``m_axis_tready``  out/in dsp_clk       AXI4-Stream handshake
-   ``axi_clk``                           in                   Register clock, 500 MHz, rising edges aligned with
-                                                              dsp_clk rising edges
-   ``axi_rst_n``                         in    async          axi domain reset, active low
-   ``s_axil_*``                          in/out axi_clk       AXI4-Lite slave: AW (awaddr[13:0]), W (wdata,
-                                                              wstrb), B (bresp), AR (araddr[13:0]), R (rdata,
-                                                              rresp); no PROT signals
-   ``scan_clk``                          in                   Tester clock, 100 MHz
-   ``scan_mode``, ``scan_en``            in    scan_clk       Test mode and shift enable, 0 in operation
-   ``scan_in[15:0]``, ``scan_out[15:0]`` in/out scan_clk      Sixteen scan chains
-   ===================================== ===== ============== ===============================================
+   ===================================== ====== ============== ===============================================
+   Port                                  Dir    Clock          Function
+   ===================================== ====== ============== ===============================================
+   ``adc_clk``                           in                    Sample clock forwarded by the converter, 1.2 GHz
+   ``adc_rst_n``                         in     async          adc domain reset, active low
+   ``cnv_count_ia[44:0]`` (also ib,      in     adc_clk        Fifteen 3-bit Gray phase counters per sub-ADC,
+   qa, qb)                                                     counter k on bits [3k+2:3k]
+   ``cnv_dither_a[3:0]``,                out    adc_clk        Dither for the A halves (IA, QA) and the B halves
+   ``cnv_dither_b[3:0]``                                       (IB, QB), signed
+   ``agc_i[15:0]``, ``agc_q[15:0]``      out    adc_clk        Averaged I and Q sample for the fast gain control,
+                                                               0 when no valid sample
+   ``dsp_clk``                           in                    Decimator clock, 1.0 GHz, asynchronous to adc_clk
+   ``dsp_rst_n``                         in     async          dsp domain reset, active low
+   ``m_axis_tdata[31:0]``                out    dsp_clk        I in [15:0], Q in [31:16], signed
+   ``m_axis_tvalid``, ``m_axis_tready``  out/in dsp_clk        AXI4-Stream handshake
+   ``axi_clk``                           in                    Register clock, 500 MHz, rising edges aligned with
+                                                               dsp_clk rising edges
+   ``axi_rst_n``                         in     async          axi domain reset, active low
+   ``s_axil_*``                          in/out axi_clk        AXI4-Lite slave: AW (awaddr[13:0]), W (wdata,
+                                                               wstrb), B (bresp), AR (araddr[13:0]), R (rdata,
+                                                               rresp); no PROT signals
+   ``scan_clk``                          in                    Tester clock, 100 MHz
+   ``scan_mode``, ``scan_en``            in     scan_clk       Test mode and shift enable, 0 in operation
+   ``scan_in[15:0]``, ``scan_out[15:0]`` in/out scan_clk       Sixteen scan chains
+   ===================================== ====== ============== ===============================================
 
 The converter launches the counters on its own copy of adc_clk, 40 ps to 330 ps after the rising edge at the
 ``adc_clk`` pin. The block launches ``cnv_dither_*`` and ``agc_*`` so that they are valid 375 ps before the next
@@ -258,7 +258,7 @@ AXI access to statistics while the window is    SLVERR; after STATS_ENABLE = 0, 
 open or draining
 RUN = 0 and an entry in flight in the loop      The entry's write-back lands during the drain, before
                                                 ADC_STOPPED is 1, so it never overwrites a word loaded later
-AXI read presented while a write address is up The write is served first, then the read
+AXI read presented while a write address is up  The write is served first, then the read
 A second AXI access while one is in progress    Not accepted (AWREADY, WREADY, ARREADY low) until the response
                                                 of the first has been taken
 Two AXI writes to word 0 without a word 1       The later word 0 replaces the staged one
@@ -344,14 +344,14 @@ register accesses in the table are therefore the first transfers that show the e
 Test modes
 ----------
 
-========= ============ ========== ==================================================================
+========= ============= =========== ==================================================================
 Mode      ``scan_mode`` ``scan_en`` Clocks
-========= ============ ========== ==================================================================
-func      0            0          adc_clk, dsp_clk, axi_clk
-shift     1            1          scan_clk everywhere
-capture   1            0          Exactly two pulses of adc_clk and of dsp_clk, one functional period
-                                  apart, after scan_en falls; axi logic on scan_clk
-========= ============ ========== ==================================================================
+========= ============= =========== ==================================================================
+func      0             0           adc_clk, dsp_clk, axi_clk
+shift     1             1           scan_clk everywhere
+capture   1             0           Exactly two pulses of adc_clk and of dsp_clk, one functional period
+                                    apart, after scan_en falls; axi logic on scan_clk
+========= ============= =========== ==================================================================
 
 Each of the sixteen chains stays inside one clock domain. ``scan_mode`` and ``scan_en`` may change only while
 ``scan_clk`` is low.
