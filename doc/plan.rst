@@ -175,10 +175,10 @@ Resets
 ------
 
 The three resets are asynchronous, active low, one per domain. ``reset_sync`` gives each domain a reset that is
-asserted at once and released on the domain's clock (used only by the gate enables), and one more flop gives
-the reset that every register uses. The second stage matters: an asynchronously asserted reset that feeds
-registers as synchronous data can reach some bits of a write address in one cycle and the rest in the next, so
-that a table word is written to a wrong entry. With both edges synchronous, every register leaves and enters
+asserted at once and released on the domain's clock after two asynchronous flops (used only by the gate
+enables), and two more plain flops give the reset that every register uses. The plain flops matter: an
+asynchronously asserted reset that feeds registers as synchronous data can reach some bits of a write address
+in one cycle and the rest in the next, so that a table word is written to a wrong entry. With both edges synchronous, every register leaves and enters
 reset on the same edge. No ASAP7 scan flop has an asynchronous reset, so datapath registers use the
 synchronous reset anyway.
 
@@ -283,15 +283,23 @@ of flop and uncertainty, positive for any insertion, and hold has half a period 
 Output ports and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cnv_dither_*`` and ``agc_*`` must be valid 375 ps before the next pin edge, so with 25 ps of uncertainty and
-5% OCV: 1.05 x (insertion + clock to output + port buffer) <= 833 - 375 - 25 = 433 ps. With about 65 ps of clock
-to output and 42 ps of port buffer at the slow corner, the insertion delay must stay under about 300 ps. In LVT
-the pin buffer, clock switch, pulse gate and root gate alone take about 160 ps and four tree levels another
-150 ps, so the whole adc_clk and dsp_clk paths from the pin to the leaf buffers are SLVT (about 255 ps without
-wires). The budget at the slow corner is 130 ps from the pin to the root gate output and 140 ps for the tree,
-270 ps in func and 320 ps in shift, where scan_clk comes from the south edge. The output flops of
-``cnv_dither_*`` and ``agc_*`` and their port buffers are SLVT and sit at their pins. The limit for skew is 80 ps
-and for insertion 350 ps in every mode, controller and gates included.
+``cnv_dither_*`` and ``agc_*`` must be valid 375 ps before the next pin edge, so with 25 ps of uncertainty the
+clock arrival at an output flop plus its clock-to-port delay must stay within 833 - 375 - 25 = 433 ps at the
+slow corner, late derate included. In LVT the pin buffer, clock switch, pulse gate and root gate alone take
+about 160 ps and four tree levels another 150 ps, so the whole adc_clk and dsp_clk paths from the pin to the
+leaf buffers are SLVT. The output flops and their port buffers are SLVT too and sit at their pins.
+
+We first budgeted 270 ps of insertion in func (130 ps from the pin to the root gate output, 140 ps for the
+tree), assuming about 107 ps from an output flop's clock pin to its port. On the routed layout the clock-to-port
+delay is 98 ps to 113 ps on most of the 40 ports and up to 138 ps on the nine that carry a hold buffer, so the
+budget for the output flops follows from the worst of them: 433 - 138 = 295 ps. Those flops see the clock at
+257 ps to 259 ps at SS, and sign-off shows 42 ps of setup slack at the worst port (``cnv_dither_b[1]``, run 05).
+The latest clock pin of the adc domain is the clock controller's scan_en synchronizer at 273 ps, which drives no
+port, so the 270 ps figure now stands only as the tree target of the flow. Hold at the fast corner puts no lower
+bound on insertion, since the flop-to-port delay alone is about 48 ps against the 0 ps minimum.
+
+The limit for skew is 80 ps and for insertion 350 ps in every mode, controller and gates included. Both are
+measured on the routed layout with extracted parasitics, in every mode at SS and FF, by ``make clock-report``.
 
 Stages
 ~~~~~~

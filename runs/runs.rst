@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and hold are the worst slack over every mode at the slow and fast
 corners. Rows 02 and later are from the sign-off command on the routed and extracted layout, row 01 from the
-flow's own timer. Area is standard cells and memories. DRC counts router and deck markers outside the 18 rules
+flow's own timer. Area is standard cells and memories. DRC counts router and deck markers outside the rules
 that stock blocks break too.
 
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
@@ -13,6 +13,8 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 02   GDS, whole sign-off       834ad0b  +25.1      0       +7.6       0         0     10,522
 03   GDS, whole sign-off       bbece95  +13.5      0       +8.3       0         0     10,602
 04   SIGNOFF PASS              7fa6543  +13.5      0       +8.3       0         0     10,602
+05   clean checkout, sign-off  7feab62  +16.8      0       +9.8       0         0     10,597
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
+Run 05 failed only the record check, on the figures that its changes were meant to move.

@@ -115,7 +115,10 @@ module capture_tb;
     bit good;
     figures = $sformatf("%0d pulses", rises.size());
     good = rises.size() == 2 && falls.size() == 2;
-    if (rises.size() >= 2) figures = {figures, $sformatf(", %.3f ns apart", rises[1] - rises[0])};
+    if (rises.size() >= 2) begin
+      figures = {figures, $sformatf(", rising at %.3f and %.3f ns, %.3f ns apart", rises[0], rises[1],
+                                    rises[1] - rises[0])};
+    end
     if (good) begin
       figures = {figures, $sformatf(", high %.3f and %.3f ns", falls[0] - rises[0], falls[1] - rises[1])};
       good = near(rises[1] - rises[0], period) && near(falls[0] - rises[0], period / 2.0)
