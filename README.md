@@ -12,35 +12,46 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 ## Targets and results
 
-The design is **signed off**: one whole run of the sign-off command gave SIGNOFF PASS (run 04, on commit
-`7fa6543`; later commits change only documents and CI settings). The project's own checks for the targets
-that the command does not measure passed on the same layout. Runs are listed in [runs/runs.rst](runs/runs.rst).
+Figures come from run 05, a `make signoff` from a fresh clone of commit `7feab62` (synthesis to GDS, the
+sign-off command, the own checks and the clock report; [runs/05_clean_checkout_signoff.rst](runs/05_clean_checkout_signoff.rst)).
+Later commits change the testbench, documents and the hand-off views, not the layout. The release run of
+1.0 is listed under Release 1.0 below. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +13.5 ps worst | 04 |
-| Hold, every mode, SS and FF | 0 ps | +8.3 ps worst | 04 |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 04 |
-| Outline | 1.3 times as tall as wide, 52% | 126.4 x 164.2 um die, 1.299, 52.05% after the scan swap | 03 |
-| Skew per fast domain, every mode | 80 ps | 68 ps worst (flow's tree report); 20.5 ps at port registers (sign-off) | 03, 04 |
-| Insertion per fast domain, every mode | 350 ps | 288 ps worst (flow's tree report); 256 ps (sign-off) | 03, 04 |
-| Throughput | 8 adc_clk cycles per output | 8 | 04 |
-| agc latency | 12 cycles | 9 | 04 |
-| Idle standard-cell power | 15% of the workload | 7.69% (2.69 mW against 34.95 mW) | 04 |
-| SLVT share | 35% of cells | 8.71% | 04 |
-| Static IR drop | 3% per rail | 0.83% | 04 |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart | 04 |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 04 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 04 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | 04 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 04 |
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +16.8 ps worst (dsp_clk, half-band 2); adc_clk +21.1 ps | 05 |
+| Hold, every mode, SS and FF | 0 ps | +9.8 ps worst | 05 |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 05 |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | 05 |
+| Skew per fast domain, every mode | 80 ps | 20.0 ps worst, routed and extracted (clock report) | 05 |
+| Insertion per fast domain, every mode | 350 ps | 272.6 ps worst (adc_clk func, SS), 254.7 ps dsp_clk | 05 |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 42 ps (cnv_dither_b[1], SS) | 05 |
+| Throughput | 8 adc_clk cycles per output | 8 | 05 |
+| agc latency | 12 cycles | 9 | 05 |
+| Idle standard-cell power | 15% of the workload | 7.67% (2.68 mW against 34.93 mW) | 05 |
+| SLVT share | 35% of cells | 8.75% | 05 |
+| Static IR drop | 3% per rail | 2.37% VDD, 1.91% VSS, sustained window (memory power estimated) | 05 |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 05 |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 05 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 29 of 30 with the testbench of `ef3f028` (sign-off's bench, coverage and mutants checks) | 05 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | 05 |
+| Sign-off | SIGNOFF PASS | 27 checks passed; record failed on the figures that the run was meant to move, recorded after it | 05 |
 
 ## Status
 
-Closed: every check of the sign-off command and every own check above. Known limits of what was checked: the
-memories have a typical-only timing view and a stated power, so their paths and the power are estimates; the
-metastability estimate at the counter capture rests on a regeneration constant measured for the plain
-falling-edge flop, not its scan twin; the LEF abstract and Liberty views of the block are not built yet.
+Closed: every check of the sign-off command in run 05 except the record, which was renewed from the same
+build, and every own check above. Power is taken over the sustained part of the workload, the crossing
+bounds name their own registers, and the clock targets are measured on the routed layout.
+
+Open and known limits:
+- One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
+  RUNNING edge, which the register port cannot produce, so no test at the ports can catch it.
+- The memories have a typical-only timing view and invented power tables, so their paths, the power (76.8 mW
+  of 111.5 mW) and the IR drop are estimates. Sign-off adds the limits' 3 mW per memory to the view's own
+  power, which is about three times the requirement's assumption.
+- The memories have no layout in the kit, so DRC and LVS see only their pins, and DRC samples 45 of the die's
+  221 windows per draw (five draws in run 05).
+- The LEF abstract has not been used to route a top.
 
 ## RTL freeze
 
@@ -55,7 +66,7 @@ need a reason from a report, a review or a failing test, and a run record that g
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench, memory simulation model |
 | `model/` | Bit-accurate reference model and the half-band coefficient generator |
-| `constraints/` | SDC for func, shift and capture, and the flow's own SDC |
+| `constraints/` | SDC for func, shift and capture, the crossings, and the flow's and synthesis's own SDC |
 | `flow/` | One Tcl script per layout stage |
 | `scripts/` | The project's own checks, the layout picture and the metastability characterization |
 | `signoff/` | Sign-off configuration, locked limits, open items |
@@ -79,7 +90,9 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
 | `make own-checks` | Scan shift, capture, four-state, idle ratio and SLVT share checks on the final netlist |
-| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make picture` | The layout picture above, from the GDS |
+| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock report |
+| `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC into `build/handoff/`, each read back |
+| `make picture` | The layout picture above, from the final database |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
