@@ -11,7 +11,8 @@ if {$scan_enable_net eq "NULL"} {
 }
 
 # Output flops of the converter and tap ports are SLVT, since their clock-to-output
-# path counts against the port budget from the adc_clk pin.
+# path counts against the port budget from the adc_clk pin. Synchronizer stages are
+# SLVT as well (settings).
 set port_flop_names {}
 foreach inst [port_flops $port_cell_ports] {
   lappend port_flop_names [$inst getName]
@@ -30,7 +31,7 @@ foreach inst $candidates {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
   lassign [scan_twin $master_name] twin_name inverted
-  if {[lsearch -exact $port_flop_names $name] >= 0} {
+  if {[lsearch -exact $port_flop_names $name] >= 0 || [instance_matches $name $synchronizer_flops]} {
     set twin_name [with_flavor $twin_name SL]
   }
   set twin [find_master $twin_name]

@@ -86,6 +86,13 @@ set scan_port_prefix {scan_in scan_out}
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set port_cell_ports {cnv_dither_* agc_*}
+# Synchronizer stages take the SLVT scan twin: its regeneration constant at SS is half that of
+# RVT (11 ps against 22.5 ps), which the upset rates of plan.rst need on adc_clk.
+set synchronizer_flops {
+  {^u_counter_capture_[a-z]+\.count_(falling|resolved)\\?\[}
+  {_sync\.stage\\?\[}
+  {^u_[a-z]+_reset_sync\.reset_stage\\?\[}
+}
 set port_cell_region_width 8.0
 
 # Placement
