@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by reading concrete cases through it. Each fault that could be
 shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
-of the plan, and rows R16 to R22 from a reading of the landed repository and its runs.
+of the plan, and rows R16 to R23 from a reading of the landed repository, its runs and the characterization of the placed cells.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -118,4 +118,10 @@ of the plan, and rows R16 to R22 from a reading of the landed repository and its
                                                                        stops without them.
    R22  DRC saw 45 of the die's 221 windows in one run.      minor     Four more draws of windows,   runs 05 and 06 records
                                                                        each with its own seed.
+   R23  The scan swap made every synchronizer stage an RVT   serious   Synchronizer stages take the  make metastability on
+        scan flop, whose regeneration constant at SS (22.5             SLVT scan twin; the           the final layout;
+        ps) is twice the 11 ps that the plan assumed: the              characterization covers the   plan.rst
+        counter capture had about a year between upsets, the           placed cells.
+        FIFO read pointer 19 days and the bridge request 75
+        days.
    ==== ==================================================== ========= ============================= ======================
