@@ -56,6 +56,18 @@ foreach inst $candidates {
   [$scan_inst findITerm SE] connect $scan_enable_net
   incr swap_count($master_name->$twin_name)
 }
+
+# Reset release flops in SLVT as well
+foreach inst [[block] getInsts] {
+  if {[instance_matches [$inst getName] $reset_release_flops]} {
+    set master_name [[$inst getMaster] getName]
+    set flavored [with_flavor $master_name SL]
+    if {$flavored ne $master_name} {
+      $inst swapMaster [find_master $flavored]
+      incr swap_count($master_name->$flavored)
+    }
+  }
+}
 global_connect
 
 # Report

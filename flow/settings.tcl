@@ -93,6 +93,10 @@ set synchronizer_flops {
   {_sync\.stage\\?\[}
   {^u_[a-z]+_reset_sync\.reset_stage\\?\[}
 }
+# The reset synchronizers' first flops keep their asynchronous set, so they stay plain flops
+set reset_release_flops {
+  {^u_[a-z]+_reset_sync\.hold_stage\\?\[}
+}
 set port_cell_region_width 8.0
 
 # Placement
