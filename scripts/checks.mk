@@ -36,9 +36,10 @@ $(CHECK_DIR)/cells/%.v: $(CHECK_NETLIST) scripts/liberty_models.py
 	@mkdir -p $(dir $@)
 	@python3 scripts/liberty_models.py $(TYPICAL_LIBS) --netlist $(CHECK_NETLIST) --start $* -o $@
 
-.PHONY: own-checks check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio check-slvt-share
+.PHONY: own-checks check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio check-slvt-share \
+  metastability
 
-own-checks: check-slvt-share check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio
+own-checks: check-slvt-share check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio metastability
 
 # Scan shift through every chain of the final netlist
 SCAN_DIR := $(CHECK_DIR)/scan_shift
@@ -97,3 +98,26 @@ check-slvt-share:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/slvt_share.py $(CHECK_NETLIST) --limit-pct $(SLVT_LIMIT_PCT) > $(CHECK_DIR)/slvt_share.log 2>&1; \
 	  $(VERDICT) $(CHECK_DIR)/slvt_share.log slvt-share $$?
+
+# Upset rates of the synchronizers on the final layout, slow corner
+# The limit holds for the whole block as well as for each group.
+METASTABILITY_DIR := $(CHECK_DIR)/metastability
+METASTABILITY_MIN_YEARS ?= 400
+METASTABILITY_JOBS ?= 3
+METASTABILITY_SIGNOFF ?= build/signoff/$(DESIGN)/timing/func/SS/sta.tsv
+METASTABILITY_SCRIPTS := scripts/metastability
+
+metastability:
+	@rm -rf $(METASTABILITY_DIR)
+	@mkdir -p $(METASTABILITY_DIR)
+	@{ timeout $(CHECK_SECONDS) python3 $(METASTABILITY_SCRIPTS)/synchronizers.py --netlist $(CHECK_NETLIST) \
+	    --out $(METASTABILITY_DIR) && \
+	  META_DIR=$(METASTABILITY_DIR) timeout $(CHECK_SECONDS) $(PNR) $(METASTABILITY_SCRIPTS)/resolve_paths.tcl && \
+	  timeout $(CHECK_SECONDS) python3 $(METASTABILITY_SCRIPTS)/flop_meta.py --corner ss --jobs $(METASTABILITY_JOBS) \
+	    --out $(METASTABILITY_DIR) --cell $$(cat $(METASTABILITY_DIR)/first_stages.txt) && \
+	  timeout $(CHECK_SECONDS) python3 $(METASTABILITY_SCRIPTS)/flop_meta.py --corner ss --jobs $(METASTABILITY_JOBS) \
+	    --out $(METASTABILITY_DIR) --cell $$(cat $(METASTABILITY_DIR)/release_stages.txt) --pin SETN && \
+	  timeout $(CHECK_SECONDS) python3 $(METASTABILITY_SCRIPTS)/summary.py --out $(METASTABILITY_DIR) \
+	    --netlist $(CHECK_NETLIST) --signoff "$(METASTABILITY_SIGNOFF)" --min-years $(METASTABILITY_MIN_YEARS); } \
+	  > $(METASTABILITY_DIR)/check.log 2>&1; \
+	  $(VERDICT) $(METASTABILITY_DIR)/check.log metastability $$?

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Resolution time constant and metastability window of an ASAP7 capture flop."""
+"""Regeneration constant and metastability window of ASAP7 flops in ngspice."""
 
 import argparse
 import bisect
+import collections
 import concurrent.futures
 import json
 import math
@@ -12,7 +13,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+if not os.environ.get("PDK_ROOT"):
+    sys.exit("FAIL set PDK_ROOT to the folder that holds the asap7 kit")
+PDK_ROOT = Path(os.environ["PDK_ROOT"])
 KIT = PDK_ROOT / "asap7"
 
 CORNERS = {
@@ -25,16 +28,14 @@ SLEW = 20e-12
 RAMP = SLEW / 0.8
 EDGE = 200e-12
 FANOUT = 4
-
-# master latch nodes of the extracted DFFLQN netlists (MH and its inverse)
-MASTER = {"DFFLQN": ("xflop.n_m3_d", "xflop.n_m6_d")}
+FLOOR_OHMS = 0.01
 
 
 class MeasureError(RuntimeError):
     pass
 
 
-# kit netlist
+# kit netlists
 
 def read_subckts(path):
     blocks = {}
@@ -53,12 +54,28 @@ def read_subckts(path):
     return blocks
 
 
+def joined(block):
+    """Statements of a subcircuit with continuation lines joined."""
+    statements = []
+    for line in block:
+        if line.startswith("+") and statements:
+            statements[-1] += " " + line[1:].strip()
+        else:
+            statements.append(line.strip())
+    return statements
+
+
 def cell_text(blocks, cell):
     """Kit cell with its parasitic subcircuits, rewritten for the OSDI BSIM-CMG.
 
     ngspice binds OSDI models only to instances whose names start with N, and
     the compiled model has no W parameter (width comes from NFIN), so devices
     are renamed and W is dropped. Layout coordinates in $X/$Y are stripped.
+
+    The kit joins some nodes with 1e-5 ohm resistors. Where coupling capacitors
+    hang on both sides of one, Newton needs tens of iterations a step (over ten
+    times the run time in the scan flops), so such resistors are raised to
+    FLOOR_OHMS, which moves the delays by under 1e-16 s.
     """
     if cell not in blocks:
         raise MeasureError(f"cell {cell} not found in the kit netlist")
@@ -73,6 +90,10 @@ def cell_text(blocks, cell):
                 continue
             if line[:1] in "Mm":
                 line = "N" + line
+            fields = line.split()
+            if line[:1] in "Rr" and len(fields) > 3 and float(fields[3]) < FLOOR_OHMS:
+                fields[3] = f"{FLOOR_OHMS:g}"
+                line = " ".join(fields)
             lines.append(line)
     return "\n".join(lines)
 
@@ -81,10 +102,86 @@ def pin_order(blocks, cell):
     return blocks[cell][0].split()[2:]
 
 
+# master latch of the extracted cell
+
+def transistors(statements, alias=None):
+    """(kind, fins, gate, drain, source) of every transistor, nets through alias."""
+    alias = alias or {}
+    found = []
+    for line in statements:
+        if not re.match(r"^M+\d+\s", line):
+            continue
+        fields = line.split()
+        drain, gate, source = (alias.get(node, node) for node in fields[1:4])
+        fins = int(re.search(r"nfin=(\d+)", line, re.I).group(1))
+        found.append((fields[5][0].lower(), fins, gate, drain, source))
+    return found
+
+
+def master_nodes(cell):
+    """Extracted nodes of the master latch, MH and its inverse MS.
+
+    MH is the node that a clocked device connects to the input stage of D (through
+    the scan mux, where there is one), and MS is the output of the gates that MH
+    drives. The rule follows the nets of the extracted netlist, whose layout
+    differs from the kit's schematic in stack order and device count.
+    """
+    flavor = cell.rsplit("_", 1)[1]
+    statements = joined(read_subckts(KIT / "netlist" / f"asap7sc7p5t_28_{flavor}.sp")[cell])
+    alias, terminals = {}, collections.defaultdict(list)
+    for line in statements:
+        if line.startswith("x_PM_"):
+            fields = line.split()
+            net = fields[-1].split("%", 1)[1]
+            for node in fields[2:-1]:
+                alias[node] = net
+                terminals[net].append(node)
+    devices = transistors(statements, alias)
+    supplies = {"VDD", "VSS"}
+
+    def driven(gate):
+        """Nets that both an nmos and a pmos with this gate connect to, supplies aside."""
+        ends = {kind: set() for kind in "np"}
+        for kind, _, g, drain, source in devices:
+            if g == gate:
+                ends[kind] |= {drain, source} - supplies
+        return ends["n"] & ends["p"]
+
+    clocks = driven("CLK")
+    clocks |= {net for clock in clocks for net in driven(clock)}
+    data_side = {end for _, _, g, d, s in devices if g == "D" for end in (d, s)} - supplies
+    # through the stack of the scan mux, one device further
+    data_side |= {end for _, _, g, d, s in devices if g not in clocks and {d, s} & data_side
+                  for end in (d, s)} - supplies
+    latch = {end for _, _, g, d, s in devices if g in clocks and {d, s} & data_side
+             for end in (d, s)} - data_side - supplies
+    if len(latch) != 1:
+        raise MeasureError(f"{cell}: master latch node not found (candidates {sorted(latch)})")
+    high = latch.pop()
+    inverse = driven(high)
+    if len(inverse) != 1:
+        raise MeasureError(f"{cell}: inverse of the master latch node not found ({sorted(inverse)})")
+    nodes = []
+    for net in (high, inverse.pop()):
+        candidates = [node for node in terminals.get(net, [net]) if re.match(r"N_M\d+_[ds]$", node)]
+        nodes.append(f"xflop.{(candidates or [net])[0].lower()}")
+    return tuple(nodes)
+
+
 # testbench
 
 def pwl(points):
     return "pwl(" + " ".join(f"{t:.17e} {v:.6g}" for t, v in points) + ")"
+
+
+def falling_edge(cell):
+    return re.match(r"^S?DFF?L", cell) is not None
+
+
+def new_level(case):
+    """QN after a capture: a D rise clears QN, a D fall or the release of the set raises it."""
+    vdd = CORNERS[case["corner"]]["vdd"]
+    return 0.0 if case["pin"] == "D" and case["edge"] == "rise" else vdd
 
 
 def deck(case, dt):
@@ -92,48 +189,58 @@ def deck(case, dt):
     vdd = corner["vdd"]
     half = vdd / 2
     stop = EDGE + corner["window"]
-    rising = case["edge"] == "rise"
-    d_start, d_end = (0.0, vdd) if rising else (vdd, 0.0)
+    falling = falling_edge(case["cell"])
+    active, idle = (0, vdd) if falling else (vdd, 0)
 
     # The operating point does not converge at these tolerances, so the supply
     # ramps from zero (uic) and a first clock edge loads the old value.
-    clock = [(0, vdd), (30e-12 - RAMP / 2, vdd), (30e-12 + RAMP / 2, 0),
-             (100e-12 - RAMP / 2, 0), (100e-12 + RAMP / 2, vdd),
-             (EDGE - RAMP / 2, vdd), (EDGE + RAMP / 2, 0)]
-    t_data = EDGE + dt
-    data = [(0, d_start), (t_data - RAMP / 2, d_start), (t_data + RAMP / 2, d_end)]
+    clock = [(0, idle), (30e-12 - RAMP / 2, idle), (30e-12 + RAMP / 2, active),
+             (100e-12 - RAMP / 2, active), (100e-12 + RAMP / 2, idle),
+             (EDGE - RAMP / 2, idle), (EDGE + RAMP / 2, active)]
+    t_event = EDGE + dt
+    if case["pin"] == "D":
+        rising = case["edge"] == "rise"
+        start, end = (0.0, vdd) if rising else (vdd, 0.0)
+        data = [(0, start), (t_event - RAMP / 2, start), (t_event + RAMP / 2, end)]
+        sources = f"vd d 0 {pwl(data)}\nvset setn 0 {vdd}\n"
+    else:
+        # D is low and SETN is released, so a capture clears the flop
+        release = [(0, 0.0), (t_event - RAMP / 2, 0.0), (t_event + RAMP / 2, vdd)]
+        sources = f"vd d 0 0\nvset setn 0 {pwl(release)}\n"
 
     ports = {"VSS": "0", "VDD": "vdd", "CLK": "clk", "D": "d", "QN": "qn",
-             "SE": "0", "SI": "0"}
-    flop = " ".join(ports[p] for p in case["pins"])
+             "SE": "0", "SI": "0", "SETN": "setn", "RESETN": "vdd"}
+    unknown = [p for p in case["pins"] if p.upper() not in ports]
+    if unknown:
+        raise MeasureError(f"{case['cell']}: no connection for pins {unknown}")
+    flop = " ".join(ports[p.upper()] for p in case["pins"])
     loads = "\n".join(f"xload{i} 0 vdd qn y{i} {case['inverter']}" for i in range(FANOUT))
 
-    master = next((nodes for family, nodes in MASTER.items() if case["cell"].startswith(family)), None)
-    if master is None:
-        raise MeasureError(f"{case['cell']}: master latch nodes unknown, add them to MASTER")
-    probe = f"wrdata master.txt v({master[0]}) v({master[1]})\n"
-    direction = "fall" if rising else "rise"
-    extreme = "min" if rising else "max"
-    return f"""* {case['cell']} {case['corner']} D {case['edge']} dt={dt:.17e}
+    master = case["master"]
+    captured = new_level(case)
+    direction = "fall" if captured == 0.0 else "rise"
+    clock_edge = "fall" if falling else "rise"
+    extreme = "min" if captured == 0.0 else "max"
+    return f"""* {case['cell']} {case['corner']} {case['pin']} {case['edge']} dt={dt:.17e}
 .include {KIT / 'models' / 'ngspice' / corner['models']}
 .include cells.sp
 .temp {corner['temp']}
 .options reltol=1e-7 abstol=1e-13 vntol=1e-10 method=gear
 vdd vdd 0 pwl(0 0 10p {vdd})
 vclk clk 0 {pwl(clock)}
-vd d 0 {pwl(data)}
-xflop {flop} {case['cell']}
+{sources}xflop {flop} {case['cell']}
 {loads}
 .tran 0.5p {stop:.6e} 0 0.5p uic
 .control
-save clk d qn {" ".join(master)}
+save clk d setn qn {" ".join(master)}
 run
-meas tran tcq trig v(clk) val={half} fall=1 td={EDGE - RAMP:.6e} targ v(qn) val={half} {direction}=1 td={EDGE - RAMP:.6e}
+meas tran tcq trig v(clk) val={half} {clock_edge}=1 td={EDGE - RAMP:.6e} targ v(qn) val={half} {direction}=1 td={EDGE - RAMP:.6e}
 meas tran qend find v(qn) at={stop:.6e}
 meas tran qext {extreme} v(qn) from={EDGE:.6e} to={stop:.6e}
 meas tran text {extreme}_at v(qn) from={EDGE:.6e} to={stop:.6e}
 wrdata qn.txt v(qn)
-{probe}.endc
+wrdata master.txt v({master[0]}) v({master[1]})
+.endc
 .end
 """
 
@@ -158,10 +265,10 @@ def simulate(case, dt, tag):
         raise MeasureError(f"{tag}: simulation gave no result, see {work / (tag + '.log')}")
 
     vdd = CORNERS[case["corner"]]["vdd"]
-    new_level = 0.0 if case["edge"] == "rise" else vdd
-    if abs(values["qend"] - new_level) < 0.1 * vdd:
+    captured = new_level(case)
+    if abs(values["qend"] - captured) < 0.1 * vdd:
         state = "capture"
-    elif abs(values["qend"] - (vdd - new_level)) < 0.1 * vdd:
+    elif abs(values["qend"] - (vdd - captured)) < 0.1 * vdd:
         state = "miss"
     else:
         state = "unresolved"
@@ -329,35 +436,52 @@ def measure(case, refit):
     return result
 
 
+def case_name(cell, corner, pin, edge):
+    return f"{cell}_{corner}_{edge}" if pin == "D" else f"{cell}_{corner}_{pin}_{edge}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cell", default="DFFLQNx1", help="cell name without the track suffix")
-    parser.add_argument("--vt", nargs="+", default=["SL"], choices=["SL", "R", "L"])
+    parser.add_argument("--cell", nargs="+", default=["DFFLQNx1_ASAP7_75t_SL"],
+                        help="kit cell names with their flavour suffix")
     parser.add_argument("--corner", nargs="+", default=["ss", "tt"], choices=sorted(CORNERS))
     parser.add_argument("--edge", nargs="+", default=["rise", "fall"], choices=["rise", "fall"])
+    parser.add_argument("--pin", default="D", choices=["D", "SETN"],
+                        help="input that moves against the clock (SETN: release of the set)")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--out", type=Path, default=Path("build/metastability"))
     parser.add_argument("--refit", action="store_true",
                         help="reuse the points of an earlier run and fit again")
     args = parser.parse_args()
+    edges = ["rise"] if args.pin == "SETN" else args.edge
 
     cases = []
-    for vt in args.vt:
-        netlist = KIT / "netlist" / f"asap7sc7p5t_28_{vt}.sp"
-        blocks = read_subckts(netlist)
-        cell = f"{args.cell}_ASAP7_75t_{vt}"
-        inverter = f"INVx1_ASAP7_75t_{vt}"
-        cells = cell_text(blocks, cell) + "\n" + cell_text(blocks, inverter) + "\n"
+    for cell in args.cell:
+        flavor = cell.rsplit("_", 1)[1]
+        blocks = read_subckts(KIT / "netlist" / f"asap7sc7p5t_28_{flavor}.sp")
+        inverter = f"INVx1_ASAP7_75t_{flavor}"
+        try:
+            cells = cell_text(blocks, cell) + "\n" + cell_text(blocks, inverter) + "\n"
+            master = master_nodes(cell)
+        except MeasureError as error:
+            print(f"FAIL {error}", file=sys.stderr)
+            return 1
+        pins = pin_order(blocks, cell)
+        if args.pin not in [p.upper() for p in pins]:
+            print(f"FAIL {cell} has no pin {args.pin}", file=sys.stderr)
+            return 1
         for corner in args.corner:
-            for edge in args.edge:
-                name = f"{cell}_{corner}_{edge}"
+            for edge in edges:
+                name = case_name(cell, corner, args.pin, edge)
                 work = args.out / name
                 work.mkdir(parents=True, exist_ok=True)
                 (work / "cells.sp").write_text(cells)
-                (work / ".spiceinit").write_text(f"osdi {KIT / 'models' / 'osdi' / 'bsimcmg.osdi'}\n")
-                cases.append({"name": name, "cell": cell, "inverter": inverter, "vt": vt,
-                              "corner": corner, "edge": edge, "work": work,
-                              "pins": pin_order(blocks, cell)})
+                # ngspice gives a deck two threads by default, which doubles the cores of a job for no gain
+                (work / ".spiceinit").write_text(f"osdi {KIT / 'models' / 'osdi' / 'bsimcmg.osdi'}\n"
+                                                 "set num_threads=1\n")
+                cases.append({"name": name, "cell": cell, "inverter": inverter, "flavor": flavor,
+                              "corner": corner, "pin": args.pin, "edge": edge, "work": work,
+                              "master": master, "pins": pins})
 
     failed = False
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
@@ -372,7 +496,7 @@ def main():
             print(f"{jobs[job]['name']}: dt0={result['balance'] * 1e12:.6f} ps "
                   f"tau={result['fit']['capture']['tau'] * 1e12:.3f} ps "
                   f"tau_growth={result['growth']['tau'] * 1e12:.3f} ps "
-                  f"tcq_nom={result['nominal_tcq'] * 1e12:.2f} ps")
+                  f"tcq_nom={result['nominal_tcq'] * 1e12:.2f} ps", flush=True)
     return 1 if failed else 0
 
 

@@ -1,167 +1,154 @@
 #!/usr/bin/env python3
-"""Upset rate of the two-flop capture path from the measured flop constants."""
+"""Mean time between upsets of every synchronizer of the final layout."""
 
 import argparse
-import bisect
-import gzip
+import collections
+import hashlib
 import json
 import math
-import os
 import re
 import sys
 from pathlib import Path
 
-LIB_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
-LIBS = {
-    "ss": ("asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib", "asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz"),
-    "tt": ("asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib", "asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz"),
-}
-
-PERIOD = 1 / 1.2e9
-COUNTERS = 60
-TRANSITIONS_PER_SAMPLE = 7
-EVENT_RATE = COUNTERS * TRANSITIONS_PER_SAMPLE * 1.2e9
-FANOUT = 4
-SLEW = 20.0
 YEAR = 365.25 * 24 * 3600
+CLOCKS = {"adc_clk": 1.2e9, "dsp_clk": 1.0e9, "axi_clk": 0.5e9}
+
+# Rates of change at the first stage, per bit
+COUNTER_RATE = 1.2e9             # each Gray counter bit moves at most once per adc_clk cycle
+FIFO_WORD_RATE = 600e6           # CIC output, one word every second adc_clk cycle
+BRIDGE_FLAG_RATE = 2 / (8 * 2e-9)  # req and ack rise and fall once per access of 8 axi_clk cycles or more
+RESET_RATE = 1e3                 # resets per second, far above any use
+SCAN_RATE = 0.0                  # scan_en is held low in functional operation
+
+# Synchronizer groups: label, chain kind, owner pattern, event at the first stage, rate per bit
+GROUPS = [
+    ("Counter capture", "counter capture", r"^u_counter_capture_", "D", "counter"),
+    ("FIFO write pointer", "sync_bit", r"u_write_pointer_sync$", "D", "write pointer"),
+    ("FIFO read pointer", "sync_bit", r"u_read_pointer_sync$", "D", "read pointer"),
+    ("FIFO reset handshake", "sync_bit", r"^u_sample_fifo\.u_(reader_request|writer_request|writer_acknowledge)_sync$",
+     "D", "reset flag"),
+    ("Bridge request", "sync_bit", r"^u_access_bridge\.u_req_sync$", "D", "bridge flag"),
+    ("Bridge acknowledge", "sync_bit", r"^u_access_bridge\.u_ack_sync$", "D", "bridge flag"),
+    ("Bridge reset phase", "sync_bit", r"^u_access_bridge\.u_(axi_flag|adc_flag|adc_cause)_sync$", "D",
+     "reset flag"),
+    ("Reset release", "reset release", r"_reset_sync$", "SETN", "reset"),
+    ("Reset assertion", "reset assertion", r"_reset_sync$", "D", "reset"),
+    ("Scan enable", "sync_bit", r"u_scan_en_sync$", "D", "scan"),
+]
 
 
-# liberty reader
-
-def parse_groups(text):
-    """Nested (kind, argument, attributes, children) tuples of a Liberty file."""
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
-    root = ("root", "", {}, [])
-    stack = [root]
-    for statement, delimiter in re.findall(r'((?:[^{};"]|"[^"]*")*)([{};])', text):
-        statement = statement.strip()
-        if delimiter == "{":
-            # some kit files leave out the semicolon before a group
-            match = re.search(r"(\w+)\s*\(([^()]*)\)$", statement)
-            for line in statement[:match.start()].splitlines():
-                if ":" in line:
-                    name, value = line.split(":", 1)
-                    stack[-1][2][name.strip()] = value.strip().strip('"')
-            group = (match.group(1), match.group(2).strip().strip('"'), {}, [])
-            stack[-1][3].append(group)
-            stack.append(group)
-        elif delimiter == "}":
-            stack.pop()
-        elif ":" in statement:
-            name, value = statement.split(":", 1)
-            stack[-1][2][name.strip()] = value.strip().strip('"')
-        elif statement:
-            match = re.match(r"(\w+)\s*\((.*)\)$", statement, re.S)
-            if match:
-                stack[-1][2][match.group(1)] = match.group(2)
-    return root
+class SummaryError(RuntimeError):
+    pass
 
 
-def read_liberty(path):
-    opener = gzip.open if str(path).endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        library = parse_groups(handle.read())[3][0]
-    return {group[1]: group for group in library[3] if group[0] == "cell"}
+def gray_shares(width):
+    """Share of the pointer's steps at which each Gray bit moves."""
+    steps = 1 << width
+    codes = [i ^ (i >> 1) for i in range(steps)]
+    return [sum((codes[i] ^ codes[(i + 1) % steps]) >> bit & 1 for i in range(steps)) / steps
+            for bit in range(width)]
 
 
-def numbers(text):
-    return [float(x) for x in re.findall(r"[-+0-9.eE]+", text)]
+def json_documents(path):
+    text = path.read_text()
+    decoder = json.JSONDecoder()
+    position, documents = 0, []
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            return documents
+        try:
+            document, position = decoder.raw_decode(text, position)
+        except json.JSONDecodeError as error:
+            raise SummaryError(f"{path}: unparsed report at character {position}: {error}")
+        documents.append(document)
 
 
-def children(group, kind, name=None):
-    return [g for g in group[3] if g[0] == kind and (name is None or g[1] == name)]
+def read_paths(path):
+    """Setup check of each stage-to-stage path, in ps, by launch and capture instance."""
+    if not path.exists():
+        raise SummaryError(f"missing {path}")
+    paths = {}
+    for document in json_documents(path):
+        checks = document.get("checks", [])
+        if len(checks) != 1:
+            raise SummaryError(f"{path}: a report holds {len(checks)} paths instead of one")
+        check = checks[0]
+        launch = check["startpoint"].rsplit("/", 1)[0]
+        capture = check["endpoint"].rsplit("/", 1)[0]
+        if check["target_clock"] not in CLOCKS:
+            raise SummaryError(f"{path}: {check['endpoint']} is captured by {check['target_clock']}")
+        ps = lambda seconds: seconds * 1e12
+        clock_pin = ps(check["source_clock_path"][-1]["arrival"])
+        output = ps(check["source_path"][0]["arrival"])
+        capture_clock = ps(check["target_clock_path"][-1]["arrival"])
+        paths[(launch, capture)] = {
+            "clock": check["target_clock"], "slack": ps(check["slack"]),
+            "clock_to_output": output - clock_pin, "path": ps(check["data_arrival_time"]) - output,
+            "setup": ps(check["margin"]), "launch_edge": clock_pin, "capture_edge": capture_clock,
+            "crpr": ps(check.get("crpr", 0.0)),
+            # every pair launches inside one period and captures on the next rising edge
+            "uncertainty": 1e12 / CLOCKS[check["target_clock"]] + capture_clock + ps(check.get("crpr", 0.0))
+                           - ps(check["margin"]) - ps(check["required_time"]),
+            "cells": [p["cell"] for p in check["source_path"][1:-1] if p["pin"].endswith("/Y")],
+        }
+    return paths
 
 
-def table(cell, pin, timing_type, kind):
-    for timing in children(children(cell, "pin", pin)[0], "timing"):
-        if timing[2].get("timing_type") == timing_type and kind in [g[0] for g in timing[3]]:
-            data = next(g for g in timing[3] if g[0] == kind)
-            rows = numbers(data[2]["index_1"])
-            columns = numbers(data[2]["index_2"])
-            values = numbers(data[2]["values"])
-            grid = [values[i * len(columns):(i + 1) * len(columns)] for i in range(len(rows))]
-            return rows, columns, grid
-    raise KeyError(f"{cell[1]}/{pin} {timing_type} {kind}")
+def read_signoff(path):
+    """Worst setup slack in ps by endpoint and startpoint from the sign-off's timing facts."""
+    slacks = {}
+    if path is None:
+        return slacks
+    if not path.exists():
+        raise SummaryError(f"missing {path}")
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "slack" and fields[1:3] == ["max", "setup"] and len(fields) >= 7:
+            slacks[(fields[6].rsplit("/", 1)[0], fields[5].rsplit("/", 1)[0])] = float(fields[4]) * 1e3
+    return slacks
 
 
-def lookup(rows, columns, grid, row, column):
-    def bracket(axis, value):
-        i = min(max(bisect.bisect_left(axis, value) - 1, 0), len(axis) - 2)
-        return i, (value - axis[i]) / (axis[i + 1] - axis[i])
-    i, u = bracket(rows, row)
-    j, v = bracket(columns, column)
-    return ((1 - u) * (1 - v) * grid[i][j] + u * (1 - v) * grid[i + 1][j]
-            + (1 - u) * v * grid[i][j + 1] + u * v * grid[i + 1][j + 1])
+def read_cell(out, cell, event, substitutes=None):
+    """Regeneration constant and window of each edge, in ps."""
+    cell = (substitutes or {}).get(cell, cell)
+    edges = {}
+    for edge in (("rise",) if event == "SETN" else ("rise", "fall")):
+        name = f"{cell}_ss_{edge}" if event == "D" else f"{cell}_ss_{event}_{edge}"
+        path = out / name / "result.json"
+        if not path.exists():
+            raise SummaryError(f"missing {path} (run flop_meta.py --cell {cell}"
+                               f"{' --pin SETN' if event == 'SETN' else ''} --corner ss)")
+        result = json.loads(path.read_text())
+        tau = result["growth"]["tau"]
+        offset, delay = result["fit"]["capture"]["deepest"]
+        window = 2 * offset * math.exp((delay - result["nominal_tcq"]) / tau)
+        edges[edge] = {"tau_ps": tau * 1e12, "t_w_ps": window * 1e12, "log": str(path.parent),
+                       "nominal_tcq_ps": result["nominal_tcq"] * 1e12,
+                       "fit_range": result["fit"]["capture"]["range"],
+                       "fit_points": result["fit"]["capture"]["points"]}
+    return edges
 
 
-def budget(corner):
-    sequential, buffers = LIBS[corner]
-    seq = read_liberty(LIB_DIR / sequential)
-    inverter = read_liberty(LIB_DIR / buffers)["INVx1_ASAP7_75t_SL"]
-    load = FANOUT * float(children(inverter, "pin", "A")[0][2]["capacitance"])
-
-    launch = seq["DFFLQNx1_ASAP7_75t_SL"]
-    capture = seq["DFFHQNx1_ASAP7_75t_SL"]
-    delay, slew = {}, {}
-    for kind, transition in (("cell_rise", "rise_transition"), ("cell_fall", "fall_transition")):
-        delay[kind] = lookup(*table(launch, "QN", "falling_edge", kind), SLEW, load)
-        slew[kind] = lookup(*table(launch, "QN", "falling_edge", transition), SLEW, load)
-    setup = {
-        "rise": lookup(*table(capture, "D", "setup_rising", "rise_constraint"), slew["cell_rise"], SLEW),
-        "fall": lookup(*table(capture, "D", "setup_rising", "fall_constraint"), slew["cell_fall"], SLEW),
-    }
-    clock_to_output = max(delay.values())
-    setup_time = max(setup.values())
-    return {"load_ff": load, "delay_ps": delay, "slew_ps": slew, "setup_ps": setup,
-            "tcq_ps": clock_to_output, "setup_time_ps": setup_time,
-            "t_res_ps": PERIOD * 1e12 / 2 - clock_to_output - setup_time}
-
-
-# upset rate
-
-def window(result, tau):
-    """T_W for both sides of the balance point, referred to the nominal clock-to-output.
-
-    The line of slope tau goes through the deepest capture point of the fit
-    range, because the tail beyond it follows the regeneration constant.
-    """
-    offset, delay = result["fit"]["capture"]["deepest"]
-    return 2 * offset * math.exp((delay - result["nominal_tcq"]) / tau)
-
-
-def slope_window(result):
-    capture = result["fit"]["capture"]
-    return 2 * math.exp((capture["intercept"] - result["nominal_tcq"]) / capture["tau"])
-
-
-def upset_rate(edges, t_res):
-    return sum(EVENT_RATE / 2 * e["t_w_ps"] / (PERIOD * 1e12) * math.exp(-t_res / e["tau_ps"])
-               for e in edges.values())
-
-
-def report(rows):
-    lines = ["| corner | D edge | tau_C growth (ps) | T_W (ps) | tau_C slope (ps) | T_W slope (ps) | tau miss side (ps) | dt0 (ps) | t_cq sim (ps) | fit range (s) | points | max residual (ps) |",
-             "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
-    for row in rows:
-        for edge, e in row["edges"].items():
-            miss = f"{e['tau_miss_ps']:.2f}" if e["tau_miss_ps"] else "n/a"
-            lines.append(f"| {row['corner']} | {edge} | {e['tau_ps']:.2f} | {e['t_w_ps']:.3g} | "
-                         f"{e['tau_slope_ps']:.2f} | {e['t_w_slope_ps']:.3g} | {miss} | "
-                         f"{e['balance_ps']:.4f} | {e['nominal_tcq_ps']:.1f} | "
-                         f"{e['range'][0]:.0e} to {e['range'][1]:.0e} | {e['fit_points']} | "
-                         f"{e['residual_ps']:.2f} |")
-    lines += ["", "| corner | t_cq lib (ps) | t_su lib (ps) | t_res (ps) | UR (1/s) | MTBU | MTBU, tau_C +5% | MTBU, t_cq from sim | MTBU, slope fit |",
-              "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
-    for row in rows:
-        b = row["budget"]
-        lines.append(f"| {row['corner']} | {b['tcq_ps']:.1f} | {b['setup_time_ps']:.1f} | "
-                     f"{b['t_res_ps']:.1f} | {row['upset_rate']:.3g} | {duration(row['mtbu_s'])} | "
-                     f"{duration(row['mtbu_slow_tau_s'])} | {duration(row['mtbu_sim_tcq_s'])} | "
-                     f"{duration(row['mtbu_slope_s'])} |")
-    return "\n".join(lines) + "\n"
+def bit_rate(rule, chain, widths):
+    if rule == "counter":
+        return COUNTER_RATE
+    if rule in ("write pointer", "read pointer"):
+        bit = int(re.search(r"g_pointer_sync\[(\d+)\]", chain["owner"]).group(1))
+        return FIFO_WORD_RATE * gray_shares(widths[rule])[bit]
+    if rule == "bridge flag":
+        return BRIDGE_FLAG_RATE
+    if rule == "reset flag":
+        return 2 * RESET_RATE
+    if rule == "reset":
+        return RESET_RATE
+    return SCAN_RATE
 
 
 def duration(seconds):
+    if math.isinf(seconds) or seconds > 1e300:
+        return "never"
     if seconds > YEAR:
         return f"{seconds / YEAR:.3g} years"
     if seconds > 86400:
@@ -169,50 +156,164 @@ def duration(seconds):
     return f"{seconds:.3g} s"
 
 
+def digest(path):
+    return hashlib.md5(Path(path).read_bytes()).hexdigest() if Path(path).exists() else "missing"
+
+
+def summarize(out, signoff_path, substitutes=None):
+    chains_path = out / "chains.json"
+    if not chains_path.exists():
+        raise SummaryError(f"missing {chains_path} (run synchronizers.py)")
+    chains = json.loads(chains_path.read_text())
+    paths = read_paths(out / "paths.json")
+    signoff = read_signoff(signoff_path)
+    widths = {"write pointer": sum("u_write_pointer_sync" in c["owner"] for c in chains),
+              "read pointer": sum("u_read_pointer_sync" in c["owner"] for c in chains)}
+
+    cells = {}
+    groups = []
+    claimed = set()
+    for label, kind, pattern, event, rule in GROUPS:
+        members = [c for c in chains if c["kind"] == kind and re.search(pattern, c["owner"])]
+        if not members:
+            raise SummaryError(f"{label}: no chain in {chains_path}")
+        bits = []
+        for chain in members:
+            claimed.add(id(chain))
+            stages = chain["stages"]
+            first = stages[0]["master"]
+            key = (first, event)
+            if key not in cells:
+                cells[key] = read_cell(out, first, event, substitutes)
+            later = []
+            for index, (launch, capture) in enumerate(zip(stages, stages[1:])):
+                pair = (launch["instance"], capture["instance"])
+                if pair not in paths:
+                    raise SummaryError(f"no timing path {pair[0]} -> {pair[1]} in {out / 'paths.json'}")
+                path = dict(paths[pair])
+                path["signoff_slack"] = signoff.get(pair)
+                if index:
+                    # a later stage resolves with its own constant, the slower edge taken
+                    stage_key = (launch["master"], "D")
+                    if stage_key not in cells:
+                        cells[stage_key] = read_cell(out, launch["master"], "D", substitutes)
+                    path["tau_ps"] = max(e["tau_ps"] for e in cells[stage_key].values())
+                later.append(path)
+            clock = later[0]["clock"]
+            if clock not in CLOCKS or any(p["clock"] != clock for p in later):
+                raise SummaryError(f"{chain['owner']}: stages on clocks {[p['clock'] for p in later]}")
+            frequency = CLOCKS[clock]
+            rate = bit_rate(rule, chain, widths)
+            edges = cells[key]
+            upset = 0.0
+            for edge in edges.values():
+                exponent = later[0]["slack"] / edge["tau_ps"] + sum(p["slack"] / p["tau_ps"] for p in later[1:])
+                upset += rate / len(edges) * edge["t_w_ps"] * 1e-12 * frequency * math.exp(-exponent)
+            bits.append({"owner": chain["owner"], "tag": chain["tag"], "first": first,
+                         "masters": [s["master"] for s in stages], "clock": clock, "rate": rate,
+                         "resolve_ps": [p["slack"] for p in later], "paths": later, "upset_rate": upset})
+        total = sum(b["upset_rate"] for b in bits)
+        worst = min(bits, key=lambda b: sum(b["resolve_ps"]))
+        groups.append({"label": label, "event": event, "bits": len(bits),
+                       "cells": sorted({b["first"] for b in bits}), "clocks": sorted({b["clock"] for b in bits}),
+                       "rate_per_bit": sorted({b["rate"] for b in bits}), "total_rate": sum(b["rate"] for b in bits),
+                       "resolve_min_ps": [min(b["resolve_ps"][i] for b in bits) for i in range(len(worst["resolve_ps"]))],
+                       "upset_rate": total, "mtbu_s": 1 / total if total > 0 else math.inf,
+                       "worst": worst, "bits_detail": bits})
+    unclaimed = [c["owner"] for c in chains if id(c) not in claimed]
+    if unclaimed:
+        raise SummaryError(f"chains in no group: {unclaimed}")
+    return groups, cells
+
+
+def report(groups, cells, inputs, block_rate):
+    lines = ["# Synchronizer upset rates, SS 0.63 V 100 C", ""]
+    lines += ["| cell | event | edge | tau (ps) | T_W (ps) | t_cq sim (ps) | fit range (s) | points | log |",
+              "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
+    for (cell, event), edges in sorted(cells.items()):
+        for edge, e in edges.items():
+            lines.append(f"| {cell} | {event} | {edge} | {e['tau_ps']:.2f} | {e['t_w_ps']:.3g} | "
+                         f"{e['nominal_tcq_ps']:.1f} | {e['fit_range'][0]:.1e} to {e['fit_range'][1]:.1e} | "
+                         f"{e['fit_points']} | {e['log']} |")
+    lines += ["", "| synchronizer | bits | first stage | clock | rate per bit (1/s) | resolve, worst bit (ps) | "
+              "UR (1/s) | MTBU |", "| --- | --- | --- | --- | --- | --- | --- | --- |"]
+    for g in groups:
+        rates = ", ".join(f"{r:.3g}" for r in g["rate_per_bit"])
+        resolve = " + ".join(f"{t:.1f}" for t in g["resolve_min_ps"])
+        lines.append(f"| {g['label']} | {g['bits']} | {', '.join(g['cells'])} | {', '.join(g['clocks'])} | "
+                     f"{rates} | {resolve} | {g['upset_rate']:.3g} | {duration(g['mtbu_s'])} |")
+    lines.append(f"| Block | {sum(g['bits'] for g in groups)} | | | | | {block_rate:.3g} | "
+                 f"{duration(1 / block_rate if block_rate > 0 else math.inf)} |")
+    lines += ["", "Worst path of each group (ps): launch clock at CLK, clock to QN, path to D, setup, capture clock "
+              "at CLK, pessimism removed, uncertainty, slack here and in the sign-off facts.", "",
+              "| synchronizer | stage | launch | t_cq | path | setup | capture | crpr | uncertainty | slack | "
+              "sign-off | cells on path |", "| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
+    for g in groups:
+        for index, p in enumerate(g["worst"]["paths"]):
+            signoff = f"{p['signoff_slack']:.1f}" if p["signoff_slack"] is not None else "n/a"
+            lines.append(f"| {g['label']} ({g['worst']['owner']} {g['worst']['tag']}) | {index + 1} to {index + 2} | "
+                         f"{p['launch_edge']:.1f} | {p['clock_to_output']:.1f} | {p['path']:.1f} | {p['setup']:.1f} | "
+                         f"{p['capture_edge']:.1f} | {p['crpr']:.1f} | {p['uncertainty']:.1f} | {p['slack']:.1f} | "
+                         f"{signoff} | {' '.join(p['cells'])} |")
+    differences = [abs(p["slack"] - p["signoff_slack"]) for g in groups for b in g["bits_detail"]
+                   for p in b["paths"] if p["signoff_slack"] is not None]
+    if differences:
+        lines += ["", f"Slack against the sign-off facts: {len(differences)} paths, largest difference "
+                  f"{max(differences):.1f} ps, mean {sum(differences) / len(differences):.1f} ps."]
+    lines += ["", "Inputs (md5): " + ", ".join(f"{k} {v}" for k, v in inputs.items())]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path("build/metastability"))
-    parser.add_argument("--cell", default="DFFLQNx1_ASAP7_75t_SL")
-    parser.add_argument("--corner", nargs="+", default=["ss", "tt"], choices=sorted(LIBS))
+    parser.add_argument("--signoff", default="build/signoff/rancagua_adc/timing/func/SS/sta.tsv",
+                        help="sign-off timing facts to compare the slacks with (empty: none)")
+    parser.add_argument("--netlist", type=Path, default=Path("build/rancagua_adc/rancagua_adc.v"))
+    parser.add_argument("--substitute", nargs="+", default=[], metavar="PLACED=MEASURED",
+                        help="take the constants of another measured cell at the placed cell's resolve times")
+    parser.add_argument("--tag", default="", help="suffix of the output files")
+    parser.add_argument("--min-years", type=float,
+                        help="fail when the block or any group holds less than this between upsets")
     args = parser.parse_args()
+    signoff = Path(args.signoff) if args.signoff else None
 
-    rows = []
-    for corner in args.corner:
-        times = budget(corner)
-        edges = {}
-        for edge in ("rise", "fall"):
-            path = args.out / f"{args.cell}_{corner}_{edge}" / "result.json"
-            if not path.exists():
-                print(f"FAIL missing {path}", file=sys.stderr)
-                return 1
-            result = json.loads(path.read_text())
-            tau = result["growth"]["tau"]
-            capture = result["fit"]["capture"]
-            edges[edge] = {"tau_ps": tau * 1e12, "t_w_ps": window(result, tau) * 1e12,
-                           "tau_slope_ps": capture["tau"] * 1e12,
-                           "t_w_slope_ps": slope_window(result) * 1e12,
-                           "tau_miss_ps": result["fit"]["miss"].get("tau", 0) * 1e12,
-                           "nominal_tcq_ps": result["nominal_tcq"] * 1e12,
-                           "balance_ps": result["balance"] * 1e12,
-                           "residual_ps": capture["max_residual"] * 1e12,
-                           "fit_points": capture["points"], "range": capture["range"],
-                           "anchor_excess_ps": (capture["deepest"][1] - result["nominal_tcq"]) * 1e12}
-        t_res = times["t_res_ps"]
-        rate = upset_rate(edges, t_res)
-        slow = {k: dict(e, tau_ps=1.05 * e["tau_ps"],
-                        t_w_ps=e["t_w_ps"] * math.exp(e["anchor_excess_ps"] / (1.05 * e["tau_ps"])
-                                                      - e["anchor_excess_ps"] / e["tau_ps"]))
-                for k, e in edges.items()}
-        slope = {k: dict(e, tau_ps=e["tau_slope_ps"], t_w_ps=e["t_w_slope_ps"]) for k, e in edges.items()}
-        sim_tcq = max(e["nominal_tcq_ps"] for e in edges.values())
-        rate_sim = upset_rate(edges, PERIOD * 1e12 / 2 - sim_tcq - times["setup_time_ps"])
-        rows.append({"corner": corner, "budget": times, "edges": edges, "upset_rate": rate,
-                     "mtbu_s": 1 / rate, "mtbu_slow_tau_s": 1 / upset_rate(slow, t_res),
-                     "mtbu_sim_tcq_s": 1 / rate_sim, "mtbu_slope_s": 1 / upset_rate(slope, t_res)})
+    substitutes = dict(item.split("=", 1) for item in args.substitute)
+    try:
+        groups, cells = summarize(args.out, signoff, substitutes)
+    except (SummaryError, KeyError, ValueError) as error:
+        print(f"FAIL {error}", file=sys.stderr)
+        return 1
+    inputs = {str(p): digest(p) for p in (args.netlist, args.out / "paths.json", signoff) if p}
+    block_rate = sum(g["upset_rate"] for g in groups)
+    block_mtbu = 1 / block_rate if block_rate > 0 else math.inf
+    text = report(groups, cells, inputs, block_rate)
+    if substitutes:
+        text += "\nConstants substituted at the placed resolve times: " + ", ".join(
+            f"{placed} as {measured}" for placed, measured in substitutes.items()) + "\n"
+    suffix = f"_{args.tag}" if args.tag else ""
+    (args.out / f"upset_rate{suffix}.md").write_text(text)
+    serial = {"groups": [{k: v for k, v in g.items() if k != "bits_detail"} for g in groups],
+              "cells": {f"{cell} {event}": edges for (cell, event), edges in cells.items()},
+              "block": {"upset_rate": block_rate, "mtbu_s": block_mtbu}, "inputs": inputs}
+    (args.out / f"summary{suffix}.json").write_text(json.dumps(serial, indent=1, default=str))
+    print(text)
+    if args.min_years is None:
+        return 0
 
-    (args.out / "summary.json").write_text(json.dumps(rows, indent=1))
-    (args.out / "upset_rate.md").write_text(report(rows))
-    print(report(rows))
+    # Limit on every group and on the whole block
+    limit = args.min_years * YEAR
+    short = [(g["label"], g["mtbu_s"]) for g in groups if g["mtbu_s"] < limit]
+    if block_mtbu < limit:
+        short.append(("block", block_mtbu))
+    for label, mtbu in short:
+        print(f"FAIL metastability: {label} holds {duration(mtbu)} between upsets, "
+              f"below {args.min_years:g} years")
+    if short:
+        return 1
+    worst = min(groups, key=lambda g: g["mtbu_s"])
+    print(f"PASS metastability: block {duration(block_mtbu)} between upsets, worst group {worst['label']} "
+          f"{duration(worst['mtbu_s'])}, limit {args.min_years:g} years")
     return 0
 
 
