@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for the chip team that places four copies of rancagua_adc, one per antenna path. What the
 ports and registers do is specified in ``interface.rst``, and the plan in ``plan.rst`` derives the budgets
-quoted here. Figures come from run 05 (``runs/05_clean_checkout_signoff.rst``) unless another run is named.
+quoted here. Figures come from run 07 (``runs/07_release_candidate.rst``) on the layout that release 1.0 carries, unless
+another run is named.
 
 Views
 -----
@@ -72,7 +73,7 @@ Pins                                            Side  Layer y (um)       Budget 
 
 Every input is timed with a BUFx4 driver (RVT) and every output with a 5 fF load. "Mean" means the budget
 counts from the mean clock arrival at the block's registers, so the chip must deliver ``dsp_clk`` and
-``axi_clk`` to the pins balanced against that arrival (255 ps at SS for dsp_clk in func).
+``axi_clk`` to the pins balanced against that arrival (about 240 ps at SS for dsp_clk in func).
 
 Clocks
 ------
@@ -88,23 +89,23 @@ Clock        Period     Uncertainty (setup, hold)     Source
 
 The converter launches the counters and captures the dither on its own copy of ``adc_clk``, so the block's
 insertion delay is not hidden from it and the chip must not balance it away. At SS the converter-side output
-flops see the clock about 258 ps after the pin (func), and the worst output slack against the 375 ps budget
-is 42 ps (``cnv_dither_b[1]``). Insertion and skew per domain, on the routed layout with extracted parasitics
+flops see the clock 265 ps to 267 ps after the pin (func), and the worst output slack against the 375 ps
+budget is 51 ps (``cnv_dither_b[1]``). Insertion and skew per domain, on the routed layout with extracted parasitics
 (``make clock-report``):
 
 ======== ======= ============== ============== ============
 Domain   Mode    SS insertion   FF insertion   Skew (SS/FF)
 ======== ======= ============== ============== ============
-adc_clk  func    272.6 ps       170.9 ps       19.9/18.6 ps
-adc_clk  shift   244.1 ps       154.7 ps       14.2/16.1 ps
-adc_clk  capture 272.6 ps       170.9 ps       19.9/18.6 ps
-dsp_clk  func    254.7 ps       160.2 ps       20.0/17.0 ps
-dsp_clk  shift   244.2 ps       152.8 ps       10.0/9.5 ps
-dsp_clk  capture 254.7 ps       160.2 ps       20.0/17.0 ps
+adc_clk  func    284.5 ps       182.8 ps       23.1/15.1 ps
+adc_clk  shift   259.0 ps       163.0 ps       23.1/15.2 ps
+adc_clk  capture 284.5 ps       182.8 ps       23.1/15.1 ps
+dsp_clk  func    247.5 ps       154.8 ps       16.0/16.5 ps
+dsp_clk  shift   241.3 ps       151.6 ps       11.5/13.8 ps
+dsp_clk  capture 247.5 ps       154.8 ps       16.0/16.5 ps
 ======== ======= ============== ============== ============
 
-The limits are 350 ps of insertion and 80 ps of skew in every mode. The latest pin of each fast domain in func
-is the clock controller's scan_en synchronizer, which drives no port.
+The limits are 350 ps of insertion and 80 ps of skew in every mode. The latest pin of the adc domain in func is
+a statistics memory's read clock, which drives no port.
 
 Resets
 ------
@@ -132,21 +133,21 @@ no more than 20 um apart.
 =================================================== ============ ==========================================
 Figure                                              Value        Source
 =================================================== ============ ==========================================
-Total, sustained workload, TT                       111.5 mW     sign-off, window 27,556 ns to 31,198 ns
-Standard cells of that total                        34.6 mW      sign-off (34.9 mW by the idle-ratio check)
+Total, sustained workload, TT                       111.8 mW     sign-off, window 27,556 ns to 31,198 ns
+Standard cells of that total                        35.0 mW      sign-off (34.9 mW by the idle-ratio check)
 Memories of that total                              76.8 mW      estimate: the kit view's internal power
                                                                  (6.6 mW each) plus 3 mW each by the limits
-Standard cells, idle with both fast clocks running  2.68 mW      idle-ratio check, 7.7% of the workload
-Static drop inside the block, VDD and VSS           2.37%, 1.91% sign-off, fed at the block's M9 pins
+Standard cells, idle with both fast clocks running  2.68 mW      idle-ratio check (run 05), 7.7%
+Static drop inside the block, VDD and VSS           2.36%, 2.07% sign-off, fed at the block's M9 pins
 =================================================== ============ ==========================================
 
 The memory figures are estimates. The kit's register file has a typical-only view with invented power tables,
 and sign-off adds the 3 mW per memory of the limits on top of them, so the memory share is counted about
 three times over against the requirement's assumption (3 mW per table memory and 1 mW per statistics memory,
-16 mW in all). The static drop of 2.37% rests on that figure.
+16 mW in all). The static drop of 2.36% rests on that figure.
 
 The requirement allows 3% of static drop per rail, and the block's own drop adds to the chip grid's drop up to
-its M9 pins. At the present memory estimate the block takes 2.37% of the 3%, which leaves the chip 0.63% to
+its M9 pins. At the present memory estimate the block takes 2.36% of the 3%, which leaves the chip 0.64% to
 the block's pins. With the memories at the requirement's 16 mW the block's share would be smaller.
 
 Test

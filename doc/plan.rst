@@ -140,36 +140,117 @@ The access bridge holds its address, data and direction stable from the request 
 seen, and both handshake bits pass two-flop synchronizers (the handshake protocol that the same answer of the
 article names for arbitrary data). One access is outstanding at a time.
 
-Metastability at the counter capture
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Metastability
+~~~~~~~~~~~~~
 
-The converter samples free-running counters, so some capture flop sees its data change inside its window on
-most cycles. The upset rate follows the estimate of the lecture "Hardware Modeling: Metastability" (section
-"MTBU Estimation"): UR = lambda_in x (T_W / T_clk) x exp(-t_res / tau_C). Here lambda_in is at most 60 counters
-changing 7 times per sample at 1.2 GHz (5 x 10^11 per second for the block) and T_clk is 833 ps. The kit gives
-no tau_C or T_W for its flops, so we measured them for the falling-edge capture flop (DFFLQNx1, SLVT) in the
-circuit simulator with the kit's transistor models (``scripts/metastability``):
+Four kinds of flop sample data that is not timed against their own clock: the first counter capture stage, the
+first flop of every ``sync_bit`` in the two crossings, and in each ``reset_sync`` the flop whose set the reset pin
+releases and the flop that first samples the asserted reset. The scan swap turns all of them except the reset
+release flops and the clock controllers' scan_en synchronizers into scan flops, and every synchronizer stage that
+must resolve gets the SLVT scan twin (``synchronizer_flops`` in ``flow/settings.tcl``). That is both resolving
+stages of the counter capture, every ``sync_bit`` stage and the ``reset_stage`` flops, 398 flops in all. The six
+reset release flops keep their asynchronous set and take the SLVT master too (``reset_release_flops``). The third
+capture stage (``count_out``) launches timed data and keeps RVT. These are the cells of the final netlist:
 
-======== ======= ============ ============ ===================================
-Corner   D edge  tau_C (ps)   T_W (ps)     Clock to output (ps)
-======== ======= ============ ============ ===================================
-SS       rise    11.0         0.87         59.3
-SS       fall    10.8         0.82         55.8
-TT       rise    7.2          4.6          42.7
-TT       fall    7.0          0.38         41.6
-======== ======= ============ ============ ===================================
+=============================== ================ ========================== ========================== ====
+Synchronizer                    Clock            First stage                Later stages               Bits
+=============================== ================ ========================== ========================== ====
+Counter capture                 adc_clk          SDFLx1 SLVT (falling edge) SDFHx1 SLVT, SDFHx1 RVT    180
+FIFO write pointer              dsp_clk          SDFHx1 SLVT                SDFHx1 SLVT                4
+FIFO read pointer               adc_clk          SDFHx1 SLVT                SDFHx1 SLVT                4
+FIFO reset handshake            adc_clk, dsp_clk SDFHx1 SLVT                SDFHx1 SLVT                3
+Bridge req, axi_flag            adc_clk          SDFHx1 SLVT                SDFHx1 SLVT                2
+Bridge ack, adc_flag, adc_cause axi_clk          SDFHx1 SLVT                SDFHx1 SLVT                3
+Reset release (hold_stage)      each             DFFASRHQNx1 SLVT           DFFASRHQNx1 SLVT           3
+Reset assertion (reset_stage)   each             SDFHx1 SLVT                SDFHx2 SLVT, SDFHx1 SLVT   3
+scan_en (clock controllers)     adc_clk, dsp_clk DFFHQNx1 RVT               DFFHQNx1 RVT               2
+=============================== ================ ========================== ========================== ====
 
-tau_C comes from the divergence of the master latch's two nodes and is good to a few percent. T_W is good to a
-factor of about three and is taken on the safe side.
+The upset rate of one bit follows the estimate of the lecture "Hardware Modeling: Metastability" (section "MTBU
+Estimation"): UR = lambda_in x (T_W / T_clk) x exp(-t_res / tau_C), and the mean time between upsets of a group
+is one over the sum of its bits' rates. In the three-stage capture a value that has not resolved at the second
+flop's edge must also stay unresolved through the second flop, so the exponent is the first stage's t_res over
+its own tau_C plus the second stage's t_res over the larger tau_C of the second flop. Half of the input edges
+are taken as rising and half as falling, each with its own tau_C and T_W. The same section notes that the
+estimate holds for data that is uncorrelated with the clock. The converter launches its counters on its own copy
+of adc_clk inside the window that the capture is timed against (``interface.rst``), so while it keeps to that
+window no counter edge reaches the first flop inside its aperture. We count every edge as uncorrelated anyway,
+because that is the case the capture stages are there for, so the capture figure is a bound.
 
-The plan first captured on the falling edge and resolved into one rising-edge flop, which leaves t_res = 417 -
-59 - 9 = 348 ps at the slow corner. That gives UR = 7 x 10^-6 per second, a mean time between upsets of about
-1.6 days for the block, which is far too short. A second rising-edge flop therefore follows the first one, so
-a value that has not resolved after half a period gets a full period more (about 765 ps), and the rate drops by
-a further factor of exp(765 / 11), beyond any product life. It costs 180 flops and one cycle of latency (the
-tap's 9 cycles stay inside 12). A counter bit that resolves late but within the window moves its Gray count by
-one step, so the code is off by one count and never by more. The synchronizers of the two crossings give a full
-destination period to resolve and see far fewer transitions.
+The kit gives no tau_C or T_W for its flops, so we measured every cell that is placed as a first stage or as a
+stage that still resolves, at the slow corner of the timing targets (SS, 0.63 V, 100 C), in the circuit
+simulator with the kit's transistor models (``scripts/metastability``). Scan flops were measured with SE and SI
+low, as in functional operation, and the reset release flop with D low and its set released against the clock.
+tau_C comes from the divergence of the master latch's two nodes and is good to a few percent. T_W is referred to
+the nominal clock to output and is good to a factor of about three.
+
+================ ============ ========== ======== ====================
+Cell             Input edge   tau_C (ps) T_W (ps) Clock to output (ps)
+================ ============ ========== ======== ====================
+SDFLx1 SLVT      D rise, fall 11.1, 11.2 2.9, 0.6 60, 56
+SDFHx1 SLVT      D rise, fall 11.2, 11.2 2.1, 1.9 55, 57
+DFFASRHQNx1 SLVT SETN release 13.6       30       61
+DFFHQNx1 RVT     D rise, fall 22.5, 21.7 3.4, 2.2 92, 89
+================ ============ ========== ======== ====================
+
+The scan swap places the SLVT cells because of this analysis. With the RVT cells that synthesis chose (tau_C
+about 22.5 ps for the scan flops and 25 ps for the reset release flop) the routed layout left the counter capture
+about a year between upsets, the FIFO read pointer 19 days, the bridge request 75 days and the reset release
+397 years.
+
+The resolve time t_res of a stage is the setup slack of the path from its flop to the next one on the final
+layout, taken from a timing session in the router on the final database (func mode, SS, with its 5% on-chip
+variation and clock uncertainty). It therefore already takes off the clock to output, the inverter and wire to the
+next flop, its setup time, the skew between the two and the uncertainty. The check compares these slacks with
+the sign-off run's own timing facts of the same layout when they are at hand. For example, the capture bit with
+the least time in its first stage (bit 27 of lane IB) is launched on the falling edge at 416.7 ps plus 263.0 ps
+of insertion. Its clock to output is 98.6 ps, because the stitch also hangs a scan-in wire on its output, and
+the inverter and wire to the second flop take 42.4 ps. The second flop captures at 833.3 ps plus 224.5 ps, with
+16.3 ps of pessimism removed, 24.7 ps of uncertainty and 22.4 ps of setup, which leaves 205.9 ps. The falling
+edge reaches the capture flops about 40 ps later than the rising edge, so the half-period stage loses that much
+as well.
+
+The rates are bounds for each first stage:
+
+- Each Gray counter bit changes at most once per adc_clk cycle, so a capture bit sees at most 1.2 x 10^9 edges
+  per second, and the 180 bits 2.16 x 10^11. The earlier figure of 60 counters moving 7 times per sample
+  counted the steps of a counter within a sample, but the converter launches only the value at the sample edge.
+- The FIFO takes at most one word every second adc_clk cycle (600 x 10^6 per second), and the reader takes them
+  at the same mean rate. Bits 0 to 3 of a 4-bit Gray pointer move at 1/2, 1/4, 1/8 and 1/8 of its steps.
+- The bridge's ``req`` and ``ack`` each rise and fall once per access. An access takes at least 8 axi_clk
+  cycles, because each of its four handshake edges must pass a synchronizer and be seen before the next one can
+  follow. That gives 1.25 x 10^8 edges per second.
+- Flags that move only in a reset sequence are counted at two edges per reset, and the reset flops at one, with
+  1,000 resets per second. scan_en is held low in functional operation and is not counted.
+
+===================== ================ ========== ======== ======== ================== ============ ==================
+Synchronizer          First cell       tau_C (ps) T_W (ps) Clock    Rate per bit (1/s) t_res (ps)   MTBU
+===================== ================ ========== ======== ======== ================== ============ ==================
+Counter capture       SDFLx1 SLVT      11.1, 11.2 2.9, 0.6 adc_clk  1.2 x 10^9         206 + 659    6.9 x 10^20 years
+FIFO write pointer    SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 dsp_clk  up to 3 x 10^8     863          3.4 x 10^20 years
+FIFO read pointer     SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 adc_clk  up to 3 x 10^8     710          1.7 x 10^14 years
+FIFO reset handshake  SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 adc, dsp 2,000              716          5.0 x 10^19 years
+Bridge req            SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 adc_clk  1.25 x 10^8        711          5.1 x 10^14 years
+Bridge ack            SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 axi_clk  1.25 x 10^8        1,841        1.2 x 10^59 years
+Bridge phase flags    SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 adc, axi 2,000              720          7.1 x 10^19 years
+Reset release         DFFASRHQNx1 SLVT 13.6       30       each     1,000              725          1.2 x 10^14 years
+Reset assertion       SDFHx1 SLVT      11.2, 11.2 2.1, 1.9 each     1,000              715          8.8 x 10^19 years
+Whole block                                                                                         6.2 x 10^13 years
+===================== ================ ========== ======== ======== ================== ============ ==================
+
+t_res is that of the worst bit (for the capture, the worst of each stage), and the MTBU is that of the whole
+group. For scale, ten years needs a group's UR below 3.2 x 10^-9 per second.
+
+Every group holds more than 10^13 years, and the block as a whole 6.2 x 10^13 years. A synchronizer on adc_clk
+leaves its first flop about 710 ps, and the capture's half-period stage at least 206 ps, which is 63 and 18
+tau_C of an SLVT scan flop. A counter bit that still resolves late moves its Gray count by one step, so the code
+is off by one count and never by more.
+
+The check ``make metastability`` (one of the own checks of ``make signoff``) repeats this analysis on the final
+layout and fails when the whole block or any group holds less than 400 years between upsets. A chip places four
+blocks (``integration.rst``), so 400 years for each block keeps the chip above 100 years, which is ten times a
+ten-year product life. The limit applies to the whole block as well as to each group, since the chip sees the
+sum of all the rates.
 
 Resets
 ------
@@ -197,13 +278,13 @@ synchronizer. Their minimum pulse width at the slow corner is 52 ps to 63 ps at 
 for one period of the domain's clock, to stay clear of slow slews and glitch filtering. The gate enables take
 the reset too, so the gated logic is clocked on every edge at which the ungated logic sees its reset.
 
-============= ============== ===================== =========================================================
+============= ============== ====================== =========================================================
 Pin           Low at least   Recovery (short pulse) What must run
-============= ============== ===================== =========================================================
-``adc_rst_n`` 1 ns           about 32 ns           adc_clk and axi_clk (bridge), adc_clk and dsp_clk (FIFO)
-``dsp_rst_n`` 1 ns           about 20 ns           dsp_clk and adc_clk (FIFO)
-``axi_rst_n`` 2 ns           about 26 ns           axi_clk and adc_clk (bridge)
-============= ============== ===================== =========================================================
+============= ============== ====================== =========================================================
+``adc_rst_n`` 1 ns           about 32 ns            adc_clk and axi_clk (bridge), adc_clk and dsp_clk (FIFO)
+``dsp_rst_n`` 1 ns           about 20 ns            dsp_clk and adc_clk (FIFO)
+``axi_rst_n`` 2 ns           about 26 ns            axi_clk and adc_clk (bridge)
+============= ============== ====================== =========================================================
 
 Recovery counts three destination cycles for each synchronizer and one for the register that reacts. For
 example, an adc reset of the bridge runs: the adc end freezes (1 adc cycle), the freeze reaches the axi end (4
@@ -291,12 +372,12 @@ leaf buffers are SLVT. The output flops and their port buffers are SLVT too and 
 
 We first budgeted 270 ps of insertion in func (130 ps from the pin to the root gate output, 140 ps for the
 tree), assuming about 107 ps from an output flop's clock pin to its port. On the routed layout the clock-to-port
-delay is 98 ps to 113 ps on most of the 40 ports and up to 138 ps on the nine that carry a hold buffer, so the
-budget for the output flops follows from the worst of them: 433 - 138 = 295 ps. Those flops see the clock at
-257 ps to 259 ps at SS, and sign-off shows 42 ps of setup slack at the worst port (``cnv_dither_b[1]``, run 05).
-The latest clock pin of the adc domain is the clock controller's scan_en synchronizer at 273 ps, which drives no
-port, so the 270 ps figure now stands only as the tree target of the flow. Hold at the fast corner puts no lower
-bound on insertion, since the flop-to-port delay alone is about 48 ps against the 0 ps minimum.
+delay is at most 114 ps at SS, so the budget for the output flops follows from it: 433 - 114 = 319 ps. Those flops
+see the clock at 265 ps to 267 ps at SS, and sign-off shows 51 ps of setup slack at the worst port
+(``cnv_dither_b[1]``, run 07). The latest clock pin of the adc domain is a statistics memory's read clock at
+285 ps, which drives no port, so the 270 ps figure now stands only as the tree target of the flow. Hold at the
+fast corner puts no lower bound on insertion, since the flop-to-port delay alone is about 48 ps against the 0 ps
+minimum.
 
 The limit for skew is 80 ps and for insertion 350 ps in every mode, controller and gates included. Both are
 measured on the routed layout with extracted parasitics, in every mode at SS and FF, by ``make clock-report``.

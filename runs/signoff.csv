@@ -5,16 +5,16 @@ rancagua_adc,bench_idle_end_ns,3545
 rancagua_adc,bench_idle_start_ns,213
 rancagua_adc,bench_workload_end_ns,31198
 rancagua_adc,bench_workload_start_ns,27556
-rancagua_adc,cell_area_um2,8355.4
+rancagua_adc,cell_area_um2,8390.88
 rancagua_adc,core_area_um2,19506.9
 rancagua_adc,die_area_um2,20743.3
 rancagua_adc,excepted_endpoints,1220
 rancagua_adc,exceptions,38
-rancagua_adc,hold_slack_ns,0.008625
+rancagua_adc,hold_slack_ns,0.009344
 rancagua_adc,max_delays_ns,13.833
 rancagua_adc,period_ns,0.8333
-rancagua_adc,power_mw,111.587
-rancagua_adc,setup_slack_ns,0.021031
+rancagua_adc,power_mw,111.822
+rancagua_adc,setup_slack_ns,0.023356
 rancagua_adc,synth_cells,45031
 rancagua_adc,timed_endpoints,75472
-rancagua_adc,wire_length_um,265465
+rancagua_adc,wire_length_um,264526

@@ -12,45 +12,46 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 ## Targets and results
 
-Figures come from run 05, a `make signoff` from a fresh clone of commit `7feab62` (synthesis to GDS, the
-sign-off command, the own checks and the clock report; [runs/05_clean_checkout_signoff.rst](runs/05_clean_checkout_signoff.rst)).
-Later commits change the testbench, documents and the hand-off views, not the layout. The release run of
-1.0 is listed under Release 1.0 below. Runs are listed in [runs/runs.rst](runs/runs.rst).
+Sign-off figures come from run 07, one whole run of the sign-off command on the layout of commit `3de0247`
+([runs/07_release_candidate.rst](runs/07_release_candidate.rst)), which gave SIGNOFF PASS. The clock report
+and the metastability check ran on the same layout. Figures marked 05 come from the clean-checkout run 05 on
+the layout before the synchronizer stages were made SLVT. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +16.8 ps worst (dsp_clk, half-band 2); adc_clk +21.1 ps | 05 |
-| Hold, every mode, SS and FF | 0 ps | +9.8 ps worst | 05 |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 05 |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | 05 |
-| Skew per fast domain, every mode | 80 ps | 20.0 ps worst, routed and extracted (clock report) | 05 |
-| Insertion per fast domain, every mode | 350 ps | 272.6 ps worst (adc_clk func, SS), 254.7 ps dsp_clk | 05 |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 42 ps (cnv_dither_b[1], SS) | 05 |
-| Throughput | 8 adc_clk cycles per output | 8 | 05 |
-| agc latency | 12 cycles | 9 | 05 |
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | 07 |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | 07 |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 07 |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | 07 |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 07 |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 07 |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | 07 |
+| Throughput | 8 adc_clk cycles per output | 8 | 07 |
+| agc latency | 12 cycles | 9 | 07 |
 | Idle standard-cell power | 15% of the workload | 7.67% (2.68 mW against 34.93 mW) | 05 |
 | SLVT share | 35% of cells | 8.75% | 05 |
-| Static IR drop | 3% per rail | 2.37% VDD, 1.91% VSS, sustained window (memory power estimated) | 05 |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 07 |
 | Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 05 |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 05 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 29 of 30 with the testbench of `ef3f028` (sign-off's bench, coverage and mutants checks) | 05 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | 05 |
-| Sign-off | SIGNOFF PASS | 27 checks passed; record failed on the figures that the run was meant to move, recorded after it | 05 |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 07 |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 07 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 07 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | 07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 07 |
 
 ## Status
 
-Closed: every check of the sign-off command in run 05 except the record, which was renewed from the same
-build, and every own check above. Power is taken over the sustained part of the workload, the crossing
-bounds name their own registers, and the clock targets are measured on the routed layout.
+Closed: every check of the sign-off command, the clock report and the metastability check on the layout of
+run 07. Power is taken over the sustained part of the workload, the crossing bounds name their own registers,
+the clock targets are measured on the routed layout, and every synchronizer stage is an SLVT flop.
 
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
   RUNNING edge, which the register port cannot produce, so no test at the ports can catch it.
 - The memories have a typical-only timing view and invented power tables, so their paths, the power (76.8 mW
-  of 111.5 mW) and the IR drop are estimates. Sign-off adds the limits' 3 mW per memory to the view's own
+  of 111.8 mW) and the IR drop are estimates. Sign-off adds the limits' 3 mW per memory to the view's own
   power, which is about three times the requirement's assumption.
 - The memories have no layout in the kit, so DRC and LVS see only their pins, and DRC samples 45 of the die's
-  221 windows per draw (five draws in run 05).
+  221 windows per draw (five draws in run 05, none with a marker outside the stock rules).
 - The LEF abstract has not been used to route a top.
 
 ## RTL freeze
