@@ -134,10 +134,10 @@ no more than 20 um apart.
 Figure                                              Value        Source
 =================================================== ============ ==========================================
 Total, sustained workload, TT                       111.8 mW     sign-off, window 27,556 ns to 31,198 ns
-Standard cells of that total                        35.0 mW      sign-off (34.9 mW by the idle-ratio check)
+Standard cells of that total                        35.0 mW      sign-off (35.3 mW by the idle-ratio check)
 Memories of that total                              76.8 mW      estimate: the kit view's internal power
                                                                  (6.6 mW each) plus 3 mW each by the limits
-Standard cells, idle with both fast clocks running  2.68 mW      idle-ratio check (run 05), 7.7%
+Standard cells, idle with both fast clocks running  2.57 mW      idle-ratio check (run 08), 7.3%
 Static drop inside the block, VDD and VSS           2.36%, 2.07% sign-off, fed at the block's M9 pins
 =================================================== ============ ==========================================
 

@@ -16,6 +16,7 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 05   clean checkout, sign-off  7feab62  +16.8      0       +9.8       0         0     10,597
 06   SIGNOFF PASS              6851998  +21.0      0       +8.6       0         0     10,603
 07   SIGNOFF PASS              3de0247  +23.4      0       +9.3       0         0     10,638
+08   release 1.0, clean clone  6777898  +23.4      0       +9.3       0         0     10,638
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.

@@ -12,36 +12,36 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 ## Targets and results
 
-Sign-off figures come from run 07, one whole run of the sign-off command on the layout of commit `3de0247`
-([runs/07_release_candidate.rst](runs/07_release_candidate.rst)), which gave SIGNOFF PASS. The clock report
-and the metastability check ran on the same layout. Figures marked 05 come from the clean-checkout run 05 on
-the layout before the synchronizer stages were made SLVT. Runs are listed in [runs/runs.rst](runs/runs.rst).
+Every figure below comes from run 08, the release run of 1.0: a fresh clone of commit `6777898` (tag `v1.0`)
+taken through `make signoff` (synthesis to GDS, the sign-off command, the own checks and the clock report),
+then `signoff run --release` and `make handoff` ([runs/08_release_1_0.rst](runs/08_release_1_0.rst)). Both
+sign-off runs gave SIGNOFF PASS. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | 07 |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | 07 |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 07 |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | 07 |
-| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 07 |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 07 |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | 07 |
-| Throughput | 8 adc_clk cycles per output | 8 | 07 |
-| agc latency | 12 cycles | 9 | 07 |
-| Idle standard-cell power | 15% of the workload | 7.67% (2.68 mW against 34.93 mW) | 05 |
-| SLVT share | 35% of cells | 8.75% | 05 |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 07 |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 05 |
-| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 07 |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 07 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 07 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | 07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 07 |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) |
+| Throughput | 8 adc_clk cycles per output | 8 |
+| agc latency | 12 cycles | 9 |
+| Idle standard-cell power | 15% of the workload | 7.28% (2.57 mW against 35.30 mW) |
+| SLVT share | 35% of cells | 10.28% |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS |
+| Coverage | 90% lines and branches | 96.7% and 95.7% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks |
 
 ## Status
 
-Closed: every check of the sign-off command, the clock report and the metastability check on the layout of
-run 07. Power is taken over the sustained part of the workload, the crossing bounds name their own registers,
+Closed: every check of the sign-off command, with and without the release bars, and every own check, on the
+layout of run 08. Power is taken over the sustained part of the workload, the crossing bounds name their own registers,
 the clock targets are measured on the routed layout, and every synchronizer stage is an SLVT flop.
 
 Open and known limits:
@@ -53,6 +53,14 @@ Open and known limits:
 - The memories have no layout in the kit, so DRC and LVS see only their pins, and DRC samples 45 of the die's
   221 windows per draw (five draws in run 05, none with a marker outside the stock rules).
 - The LEF abstract has not been used to route a top.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0` on commit `6777898`. From a clean checkout of that commit, `make signoff` and
+`signoff run signoff/rancagua_adc.toml --release` both gave SIGNOFF PASS, and `make handoff` wrote and read back
+the GDS, LEF abstract, Liberty models at SS and FF, both netlists, SPEF at both corners and the stand-alone SDC
+of each mode (run 08). Commits after the tag add the run's record and excerpts only. The views, their limits
+and the test protocol are described in [doc/integration.rst](doc/integration.rst).
 
 ## RTL freeze
 
