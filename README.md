@@ -98,7 +98,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | The test command: model check, lock, design and bench checks, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, and the early sign-off. CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
-| `make own-checks` | Scan shift, capture, four-state, idle ratio and SLVT share checks on the final netlist |
+| `make own-checks` | Scan shift, capture, four-state, idle ratio, SLVT share and metastability checks on the final layout |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock report |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC into `build/handoff/`, each read back |
