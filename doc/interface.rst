@@ -4,41 +4,47 @@ rancagua_adc interface specification
 rancagua_adc takes four sub-ADC samples (IA, IB, QA, QB) from the ring-oscillator converter on every adc_clk
 cycle, linearizes each one through its tuning-curve table, removes the dither, calibrates the tables in the
 background by LMS on the split error of each pair, and averages the two halves of each pair. The averaged
-complex sample leaves on ``agc_i`` and ``agc_q`` every cycle and is decimated by eight onto a 32-bit
+complex sample leaves on ``agc_i`` and ``agc_q`` every cycle, flagged by ``agc_valid``, and is decimated by eight onto a 32-bit
 AXI4-Stream. A 32-bit AXI4-Lite port loads the tables and controls the block. This page gives everything that
 can be seen at the ports and registers. Internal structure is in ``plan.rst``.
+
+Release 1.1 adds one port, ``agc_valid``, and changes nothing else. Every other port, register and rule on this
+page is the same in releases 1.0 and 1.1, and the Release column of the port table gives the release that
+brought each port.
 
 Ports
 -----
 
 .. table:: Ports
-   :widths: 22 6 14 58
+   :widths: 22 7 6 14 51
 
-   ===================================== ====== ============== ===============================================
-   Port                                  Dir    Clock          Function
-   ===================================== ====== ============== ===============================================
-   ``adc_clk``                           in                    Sample clock forwarded by the converter, 1.2 GHz
-   ``adc_rst_n``                         in     async          adc domain reset, active low
-   ``cnv_count_ia[44:0]`` (also ib,      in     adc_clk        Fifteen 3-bit Gray phase counters per sub-ADC,
-   qa, qb)                                                     counter k on bits [3k+2:3k]
-   ``cnv_dither_a[3:0]``,                out    adc_clk        Dither for the A halves (IA, QA) and the B halves
-   ``cnv_dither_b[3:0]``                                       (IB, QB), signed
-   ``agc_i[15:0]``, ``agc_q[15:0]``      out    adc_clk        Averaged I and Q sample for the fast gain control,
-                                                               0 when no valid sample
-   ``dsp_clk``                           in                    Decimator clock, 1.0 GHz, asynchronous to adc_clk
-   ``dsp_rst_n``                         in     async          dsp domain reset, active low
-   ``m_axis_tdata[31:0]``                out    dsp_clk        I in [15:0], Q in [31:16], signed
-   ``m_axis_tvalid``, ``m_axis_tready``  out/in dsp_clk        AXI4-Stream handshake
-   ``axi_clk``                           in                    Register clock, 500 MHz, rising edges aligned with
-                                                               dsp_clk rising edges
-   ``axi_rst_n``                         in     async          axi domain reset, active low
-   ``s_axil_*``                          in/out axi_clk        AXI4-Lite slave: AW (awaddr[13:0]), W (wdata,
-                                                               wstrb), B (bresp), AR (araddr[13:0]), R (rdata,
-                                                               rresp); no PROT signals
-   ``scan_clk``                          in                    Tester clock, 100 MHz
-   ``scan_mode``, ``scan_en``            in     scan_clk       Test mode and shift enable, 0 in operation
-   ``scan_in[15:0]``, ``scan_out[15:0]`` in/out scan_clk       Sixteen scan chains
-   ===================================== ====== ============== ===============================================
+   ===================================== ======= ====== ============== ===============================================
+   Port                                  Release Dir    Clock          Function
+   ===================================== ======= ====== ============== ===============================================
+   ``adc_clk``                           1.0     in                    Sample clock forwarded by the converter, 1.2 GHz
+   ``adc_rst_n``                         1.0     in     async          adc domain reset, active low
+   ``cnv_count_ia[44:0]`` (also ib,      1.0     in     adc_clk        Fifteen 3-bit Gray phase counters per sub-ADC,
+   qa, qb)                                                             counter k on bits [3k+2:3k]
+   ``cnv_dither_a[3:0]``,                1.0     out    adc_clk        Dither for the A halves (IA, QA) and the B halves
+   ``cnv_dither_b[3:0]``                                                 (IB, QB), signed
+   ``agc_i[15:0]``, ``agc_q[15:0]``      1.0     out    adc_clk        Averaged I and Q sample for the fast gain control,
+                                                                       0 when no valid sample
+   ``agc_valid``                         1.1     out    adc_clk        1 when ``agc_i`` and ``agc_q`` carry the average
+                                                                       of a valid sample
+   ``dsp_clk``                           1.0     in                    Decimator clock, 1.0 GHz, asynchronous to adc_clk
+   ``dsp_rst_n``                         1.0     in     async          dsp domain reset, active low
+   ``m_axis_tdata[31:0]``                1.0     out    dsp_clk        I in [15:0], Q in [31:16], signed
+   ``m_axis_tvalid``, ``m_axis_tready``  1.0     out/in dsp_clk        AXI4-Stream handshake
+   ``axi_clk``                           1.0     in                    Register clock, 500 MHz, rising edges aligned with
+                                                                       dsp_clk rising edges
+   ``axi_rst_n``                         1.0     in     async          axi domain reset, active low
+   ``s_axil_*``                          1.0     in/out axi_clk        AXI4-Lite slave: AW (awaddr[13:0]), W (wdata,
+                                                                       wstrb), B (bresp), AR (araddr[13:0]), R (rdata,
+                                                                       rresp); no PROT signals
+   ``scan_clk``                          1.0     in                    Tester clock, 100 MHz
+   ``scan_mode``, ``scan_en``            1.0     in     scan_clk       Test mode and shift enable, 0 in operation
+   ``scan_in[15:0]``, ``scan_out[15:0]`` 1.0     in/out scan_clk       Sixteen scan chains
+   ===================================== ======= ====== ============== ===============================================
 
 The converter launches the counters on its own copy of adc_clk, 40 ps to 330 ps after the rising edge at the
 ``adc_clk`` pin. The block launches ``cnv_dither_*`` and ``agc_*`` so that they are valid 375 ps before the next
@@ -107,6 +113,13 @@ sample:
 ``agc_i`` and ``agc_q`` show avg of each valid sample, and 0 in cycles without a valid sample. The latency from
 the edge at which the converter launches a sample to the edge that launches its avg on ``agc_*`` is 9 adc_clk
 cycles.
+
+In release 1.1, ``agc_valid`` is launched on the same edge as ``agc_i`` and ``agc_q`` and is 1 exactly when
+they carry avg of a valid sample, so a valid average of 0 can be told from a cycle without one. It is 0 in every
+other cycle: while the adc domain is stopped or in reset, before the first valid sample of a start, and after
+the last valid sample of a stop. Its latency is the same 9 cycles. For example, with RUN = 1 and DITHER_DELAY
+giving L = 2, the first valid sample is launched two cycles after the first dither of the run, and
+``agc_valid`` rises 9 cycles after that, together with its average.
 
 Calibration
 ~~~~~~~~~~~
@@ -292,6 +305,12 @@ Reset alone       Effect
 ``axi_rst_n``     The AXI4-Lite port and the access bridge are reset (both ends). The adc and dsp domains
                   carry on with their registers unchanged.
 ================= ======================================================================================
+
+When ``adc_rst_n`` falls between adc_clk edges k and k+1, the logic sees its reset from edge k+3 on. The
+values launched on edges k+1 and k+2 still follow the sample path, and from edge k+3 on ``agc_i`` and ``agc_q``
+read 0 (and, in release 1.1, ``agc_valid`` reads 0 on the same edge). A fall less than the setup time of the
+synchronizer's second flop before edge k+1 may or may not count that edge, and the edge is then one later.
+``dsp_rst_n`` and ``axi_rst_n`` alone leave ``agc_*`` as they were.
 
 Minimum reset lengths are given in ``plan.rst`` together with their derivation.
 
