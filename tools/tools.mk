@@ -29,6 +29,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# Synthesis of a patched copy of the sources: $(call synthesize_copy,COPY_DIR,OUTPUT_DIR)
+# The script finds rtl/ in the folder it runs from, so it runs from the copy.
+synthesize_copy = mkdir -p $(2) && cd $(1) && $(SYNTH) $(abspath tools/synth.tcl) rancagua_adc $(abspath $(2)) \
+  $(TOOL_THREADS) $(abspath constraints/synthesis.sdc) > $(abspath $(2))/synth.log 2>&1 \
+  || (tail -20 $(abspath $(2))/synth.log; false)
+
 # Place and route: runs one Tcl script of the flow and exits
 PNR_THREADS ?= $(TOOL_THREADS)
 PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
