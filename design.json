@@ -76,6 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
+      "+test=idle_burst",
       "+test=tables",
       "+test=stats",
       "+test=backpressure",

@@ -1586,6 +1586,7 @@ module rancagua_adc_tb;
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
+      "idle_burst": run_idle_burst();
       "tables": run_tables();
       "stats": run_stats();
       "backpressure": run_backpressure();

@@ -178,6 +178,65 @@
     read_expect(DSP_STATUS, 1, 32'hFFFF0007, OKAY);
   endtask
 
+  // idle_burst: both domains stopped after a burst, tables loaded, ADAPT and STATS_ENABLE left set
+
+  task automatic check_stopped_between_bursts(input string when);
+    read_expect(ADC_CONTROL, 6, 32'hFFFFFFFF, OKAY);
+    read_expect(ADC_STATUS, 1, 32'h7, OKAY);
+    read_expect(DSP_CONTROL, 0, 32'hFFFFFFFF, OKAY);
+    read_expect(DSP_STATUS, 1, 32'hFFFF0003, OKAY);
+    if (error_count > 0) note($sformatf("run and status registers checked %s", when));
+  endtask
+
+  task automatic run_idle_burst();
+    longint beats;
+    longint samples;
+    logic [7:0] dither;
+    int moved;
+
+    // burst with calibration and statistics
+    use_codes('{24, 25, 24, 26, 27, 24}, 1);
+    load_safe_tables(20, 32);
+    clear_statistics(20, 32);
+    set_step(8);
+    set_dsp_run(1);
+    begin_stream(0, 0);
+    start_adc(1, 1);
+    wait_beats(120, 2000);
+
+    // stop the adc side, let the stream drain, then stop the dsp side
+    stop_adc();
+    finish_stream_check("after the burst");
+    set_dsp_run(0);
+    wait_status(DSP_STATUS, 0, 1, 100);
+    if (valid_count == 0 || matched_beats < 100)
+      fail($sformatf("burst too small: %0d valid samples, %0d beats matched", valid_count, matched_beats));
+    check_stopped_between_bursts("before the idle window");
+
+    // idle window: no beat, agc at 0, dither held
+    beats = observed_beat_count;
+    samples = valid_count;
+    dither = {cnv_dither_b, cnv_dither_a};
+    moved = 0;
+    $display("FIGURE idle_burst_start_ns %0d", longint'($realtime));
+    repeat (4000) begin
+      @(posedge adc_clk);
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high between bursts");
+      if ({agc_q, agc_i} !== 32'h0) fail($sformatf("agc %08h between bursts", {agc_q, agc_i}));
+      if ({cnv_dither_b, cnv_dither_a} !== dither) moved++;
+    end
+    $display("FIGURE idle_burst_end_ns %0d", longint'($realtime));
+    if (observed_beat_count != beats) fail($sformatf("%0d stream beats between bursts", observed_beat_count - beats));
+    if (valid_count != samples) fail($sformatf("%0d valid samples between bursts", valid_count - samples));
+    if (moved != 0) fail($sformatf("dither moved on %0d edges between bursts", moved));
+    check_stopped_between_bursts("after the idle window");
+
+    // tables and statistics of the burst
+    check_entries(0, 20, 32);
+    stats_off_and_idle();
+    check_entries(1, 20, 32);
+  endtask
+
   // tables: register and memory access rules
 
   bit trace_axi = 0;
