@@ -1,6 +1,8 @@
 name,figure,value
 rancagua_adc,bench_adc_cycles_per_output,8
 rancagua_adc,bench_agc_latency_cycles,9
+rancagua_adc,bench_idle_burst_end_ns,10513
+rancagua_adc,bench_idle_burst_start_ns,7181
 rancagua_adc,bench_idle_end_ns,3545
 rancagua_adc,bench_idle_start_ns,213
 rancagua_adc,bench_workload_end_ns,31198
@@ -18,3 +20,24 @@ rancagua_adc,setup_slack_ns,0.023356
 rancagua_adc,synth_cells,45031
 rancagua_adc,timed_endpoints,75472
 rancagua_adc,wire_length_um,264526
+rancagua_adc_eco1,bench_adc_cycles_per_output,8
+rancagua_adc_eco1,bench_agc_latency_cycles,9
+rancagua_adc_eco1,bench_idle_burst_end_ns,10513
+rancagua_adc_eco1,bench_idle_burst_start_ns,7181
+rancagua_adc_eco1,bench_idle_end_ns,3545
+rancagua_adc_eco1,bench_idle_start_ns,213
+rancagua_adc_eco1,bench_workload_end_ns,31198
+rancagua_adc_eco1,bench_workload_start_ns,27556
+rancagua_adc_eco1,cell_area_um2,8391.66
+rancagua_adc_eco1,core_area_um2,19506.9
+rancagua_adc_eco1,die_area_um2,20743.3
+rancagua_adc_eco1,excepted_endpoints,1220
+rancagua_adc_eco1,exceptions,38
+rancagua_adc_eco1,hold_slack_ns,0.009425
+rancagua_adc_eco1,max_delays_ns,13.833
+rancagua_adc_eco1,period_ns,0.8333
+rancagua_adc_eco1,power_mw,111.824
+rancagua_adc_eco1,setup_slack_ns,0.023356
+rancagua_adc_eco1,synth_cells,44871
+rancagua_adc_eco1,timed_endpoints,75481
+rancagua_adc_eco1,wire_length_um,264598
