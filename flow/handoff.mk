@@ -2,33 +2,52 @@
 #
 # The views come from the final layout, which make builds first if its inputs changed.
 
+# Levels
+# Release 1.0 is handed off from the layout in $(RESULT_DIR), which make builds. An ECO level
+# (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1) takes the layout of that level as it
+# stands in build/$(DESIGN)_eco1, and its read-backs also look for the ports that
+# flow/handoff_levels.tcl lists for it.
+HANDOFF_LEVELS := eco1
+HANDOFF_LEVEL :=
+ifeq ($(HANDOFF_LEVEL),)
+HANDOFF_LAYOUT := $(RESULT_DIR)
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff-work
+HANDOFF_BUILD := gds
+else
+HANDOFF_LAYOUT := build/$(DESIGN)_$(HANDOFF_LEVEL)
+HANDOFF_DIR := build/handoff-$(HANDOFF_LEVEL)
+HANDOFF_WORK := build/handoff-$(HANDOFF_LEVEL)-work
+HANDOFF_BUILD :=
+endif
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 HANDOFF_MODES := func shift capture
 HANDOFF_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
-HANDOFF_INPUTS := $(addprefix $(RESULT_DIR)/,9_final.odb 9_final.def $(DESIGN).gds)
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_LAYOUT)/,9_final.odb 9_final.def $(DESIGN).gds)
 PYTHON_EXE ?= python3
 
-export HANDOFF_DIR HANDOFF_WORK
+export HANDOFF_DIR HANDOFF_WORK HANDOFF_LEVEL
 
 # One router session: script, log name, settings; its PASS and FAIL lines are shown
-handoff_session = env $(3) $(PNR) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1; status=$$?; \
+handoff_session = env RESULT_DIR=$(HANDOFF_LAYOUT) $(3) $(PNR) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1; status=$$?; \
   grep -E "^(PASS|FAIL)" $(HANDOFF_LOGS)/$(2).log; \
   if [ $$status -ne 0 ]; then grep -vE "^(PASS|FAIL)" $(HANDOFF_LOGS)/$(2).log | tail -5; echo "handoff: $(2) failed, see $(HANDOFF_LOGS)/$(2).log"; exit 1; fi
 
 # Files that must be there, and not empty
 handoff_present = for view in $(1); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 
-.PHONY: handoff
-handoff: gds
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	@$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=$*
+
+handoff: $(HANDOFF_BUILD)
 	@$(call handoff_present,$(HANDOFF_INPUTS))
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@find $(HANDOFF_WORK) -maxdepth 1 -type f -delete 2>/dev/null || true
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@date +%s > $(HANDOFF_WORK)/start.txt
 	@echo "handoff: GDS, netlists and abstract"
-	@cp $(RESULT_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@cp $(HANDOFF_LAYOUT)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@$(call handoff_session,flow/handoff_layout.tcl,layout)
 	@$(PYTHON_EXE) scripts/handoff_lef.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/supply_shapes.txt \
 	  $(HANDOFF_DIR)/$(DESIGN).lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -51,7 +70,7 @@ handoff: gds
 	@$(call handoff_session,flow/handoff_model.tcl,model_FF,HANDOFF_CORNER=fast)
 	@$(call handoff_present,$(HANDOFF_DIR)/$(DESIGN)_func_SS.lib $(HANDOFF_DIR)/$(DESIGN)_func_FF.lib)
 	@echo "handoff: read-back"
-	@$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_DIR)/$(DESIGN).gds $(RESULT_DIR)/9_final.def --top $(DESIGN) \
+	@$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LAYOUT)/9_final.def --top $(DESIGN) \
 	  > $(HANDOFF_LOGS)/check_gds.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/check_gds.log; exit $$status
 	@$(call handoff_session,flow/handoff_check.tcl,check_netlist,HANDOFF_VIEW=netlist HANDOFF_NETLIST=logical)
 	@$(call handoff_session,flow/handoff_check.tcl,check_netlist_physical,HANDOFF_VIEW=netlist HANDOFF_NETLIST=physical)

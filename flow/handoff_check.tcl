@@ -8,6 +8,18 @@ set view [setting HANDOFF_VIEW ""]
 set corner [setting HANDOFF_CORNER slow]
 set tag $corner_tag($corner)
 
+# Ports added at this level, none for release 1.0
+source flow/handoff_levels.tcl
+set level [setting HANDOFF_LEVEL ""]
+if {$level eq ""} {
+  set added {}
+} elseif {[dict exists $level_ports $level]} {
+  set added [dict get $level_ports $level]
+} else {
+  puts "FAIL level: '$level' is not listed in flow/handoff_levels.tcl"
+  exit 1
+}
+
 set failures 0
 proc verdict {name ok detail} {
   if {$ok} {
@@ -38,6 +50,96 @@ proc netlist_ports {} {
   }
   close $channel
   return $ports
+}
+
+# Position along the given die edge of a box that touches it, in database units, or ""
+proc edge_position {master box side} {
+  set along_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set along_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  switch -- $side {
+    west { set touches [expr {[$box xMin] == 0}]; set at $along_y }
+    east { set touches [expr {[$box xMax] == [$master getWidth]}]; set at $along_y }
+    south { set touches [expr {[$box yMin] == 0}]; set at $along_x }
+    north { set touches [expr {[$box yMax] == [$master getHeight]}]; set at $along_x }
+    default { error "no die edge '$side'" }
+  }
+  return [expr {$touches ? $at : ""}]
+}
+
+# An added pin of the abstract: direction, layer, edge, and the pins next to it on that edge
+proc added_lef_pin {master port expected} {
+  set mterm [$master findMTerm $port]
+  if {$mterm eq "NULL"} {
+    return [list 0 "pin $port missing"]
+  }
+  set side [dict get $expected side]
+  set layers {}
+  set position ""
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend layers [[$box getTechLayer] getName]
+      set at [edge_position $master $box $side]
+      if {$at ne ""} {
+        set position $at
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  set direction [string tolower [$mterm getIoType]]
+  set ok [expr {$direction eq [dict get $expected direction] && $layers eq [list [dict get $expected layer]]}]
+  set detail "pin $port $direction on [join $layers /]"
+  if {!$ok} {
+    append detail " ([dict get $expected direction] on [dict get $expected layer] expected)"
+  }
+  if {$position eq ""} {
+    return [list 0 "$detail, off the $side edge"]
+  }
+
+  set others {}
+  foreach other [$master getMTerms] {
+    if {[$other getName] eq $port || [$other getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        set at [edge_position $master $box $side]
+        if {$at ne ""} {
+          lappend others [list $at [$other getName]]
+          break
+        }
+      }
+    }
+  }
+  set below none
+  set above none
+  foreach other [lsort -integer -index 0 $others] {
+    lassign $other at name
+    if {$at < $position} {
+      set below $name
+    } elseif {$at > $position && $above eq "none"} {
+      set above $name
+    }
+  }
+  set beside [dict get $expected beside]
+  set next_to_group [expr {[string match $beside $below] || [string match $beside $above]}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  append detail ", $side edge at [format %.3f [expr {$position / double($dbu)}]] um between $below and $above"
+  if {!$next_to_group} {
+    append detail ", not beside $beside"
+  }
+  return [list [expr {$ok && $next_to_group}] $detail]
+}
+
+# Lines of a written SDC that end on a single port
+proc port_constraints {text port} {
+  set suffix "\[get_ports {$port}\]"
+  set lines {}
+  foreach line [split $text \n] {
+    if {[string range $line end-[expr {[string length $suffix] - 1}] end] eq $suffix} {
+      lappend lines $line
+    }
+  }
+  return $lines
 }
 
 proc read_layout_libraries {} {
@@ -99,6 +201,13 @@ switch -- $view {
     }
     set total [tcl::mathop::+ {*}[dict values $linked_cells]]
     verdict cells [expr {[llength $differing] == 0}] "$total instances, by cell as in 9_final.def[expr {[llength $differing] ? ", differing: [join $differing {, }]" : ""}]"
+
+    dict for {port expected} $added {
+      set found [get_ports -quiet $port]
+      set direction [expr {[llength $found] ? [get_property $found direction] : "missing"}]
+      verdict added_$port [expr {$direction eq [dict get $expected direction]}] \
+        "port $port [expr {$direction eq "missing" ? "missing" : "is $direction"}], [dict get $expected direction] expected"
+    }
 
     if {$kind eq "logical"} {
       set untimed {}
@@ -212,6 +321,10 @@ switch -- $view {
         lappend expected M$level
       }
       verdict obstructions [expr {$obstructed eq $expected}] "on [join $obstructed /]"
+
+      dict for {port expected} $added {
+        verdict added_$port {*}[added_lef_pin $master $port $expected]
+      }
     }
   }
 
@@ -241,14 +354,20 @@ switch -- $view {
     report_lib_cell $cell_name > $work_dir/lib_cell_$tag.txt
     set channel [open $work_dir/lib_cell_$tag.txt]
     set arcs [dict create]
+    set edges [dict create]
     set from ""
+    set edge ""
     foreach line [split [read $channel] \n] {
       if {[regexp {^ (\S+) -> (\S+)$} $line -> from to]} {
+        set edge [list $from $to]
         continue
       }
       if {$from ne "" && [regexp {^  ([A-Za-z].*)$} $line -> role]} {
         dict incr arcs "$from [string trim $role]"
+        dict lappend edges $edge [list role [string trim $role]]
         set from ""
+      } elseif {$edge ne "" && [regexp {^  ([\^v]) -> ([\^v])$} $line -> from_transition]} {
+        dict lappend edges $edge [list from $from_transition]
       }
     }
     close $channel
@@ -265,26 +384,84 @@ switch -- $view {
       verdict arcs_$clock $complete "clock pin, [join $counts {, }]"
     }
 
-    # Clock to m_axis_tvalid in a probe around the model
+    # Added ports: a launch on the rising edge of their clock and nothing else
+    dict for {port expected} $added {
+      set clock [dict get $expected clock]
+      set found [expr {[dict exists $lib_pins $port] ? [dict get $lib_pins $port] : "missing"}]
+      set facts [expr {[dict exists $edges [list $clock $port]] ? [dict get $edges [list $clock $port]] : {}}]
+      set found_facts [dict create role {} from {}]
+      foreach fact $facts {
+        dict lappend found_facts {*}$fact
+      }
+      set roles [lsort -unique [dict get $found_facts role]]
+      set clock_edges [lsort -unique [dict get $found_facts from]]
+      set launched [expr {$roles eq [list {Reg Clk to Q}] && $clock_edges eq "^"}]
+      verdict added_$port [expr {$found eq [dict get $expected direction] && $launched}] \
+        "pin $port [expr {$found eq "missing" ? "missing" : "is $found"}],\
+        [expr {[llength $facts] ? "arcs from $clock: [join $roles {, }] on edges [join $clock_edges {, }]" : "no arc from $clock"}]"
+    }
+
+    # Clock to m_axis_tvalid in a probe around the model, and at a level to each added port and its group
+    set probe_inputs {dsp_clk}
+    set measured [dict create m_axis_tvalid dsp_clk]
+    dict for {port expected} $added {
+      if {![dict exists $lib_pins $port]} {
+        continue
+      }
+      set clock [dict get $expected clock]
+      if {$clock ni $probe_inputs} {
+        lappend probe_inputs $clock
+      }
+      foreach name [list $port {*}[lsort -dictionary [dict keys $lib_pins [dict get $expected beside]]]] {
+        if {[dict get $lib_pins $name] eq "output"} {
+          dict set measured $name $clock
+        }
+      }
+    }
+    set widths [dict create]
+    foreach name [dict keys $measured] {
+      if {[regexp {^(.+)\[(\d+)\]$} $name -> bus index]} {
+        if {![dict exists $widths $bus] || [dict get $widths $bus] <= $index} {
+          dict set widths $bus [expr {$index + 1}]
+        }
+      } else {
+        dict set widths $name 0
+      }
+    }
+    set declarations [lmap name $probe_inputs { string cat "  input $name;" }]
+    foreach name [dict keys $widths] {
+      set width [dict get $widths $name]
+      lappend declarations "  output [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$name;"
+    }
+    set names [list {*}$probe_inputs {*}[dict keys $widths]]
     set probe $work_dir/probe_$tag.v
     set channel [open $probe w]
-    puts $channel "module handoff_probe (dsp_clk, m_axis_tvalid);\n  input dsp_clk;\n  output m_axis_tvalid;"
-    puts $channel "  $design_name block (.dsp_clk(dsp_clk), .m_axis_tvalid(m_axis_tvalid));\nendmodule"
+    puts $channel "module handoff_probe ([join $names {, }]);\n[join $declarations \n]"
+    puts $channel "  $design_name block ([join [lmap name $names { string cat ".$name\($name\)" }] {, }]);\nendmodule"
     close $channel
     read_verilog $probe
     link_design handoff_probe
     # A propagated clock keeps the block's own insertion delay in the arrival
-    create_clock -name dsp_clk -period 1000 [get_ports dsp_clk]
-    set_propagated_clock [get_clocks dsp_clk]
-    set_load 5 [get_ports m_axis_tvalid]
-    set_output_delay 0 -clock dsp_clk [get_ports m_axis_tvalid]
-    set arrival {}
-    foreach side {max min} {
-      with_output_to_variable text { report_checks -to [get_ports m_axis_tvalid] -path_delay $side -digits 3 }
-      if {[regexp {(-?[0-9.]+)\s+data arrival time} $text -> time]} {
-        lappend arrival $side $time
-      }
+    foreach clock $probe_inputs {
+      create_clock -name $clock -period 1000 [get_ports $clock]
+      set_propagated_clock [get_clocks $clock]
     }
+    dict for {name clock} $measured {
+      set_load 5 [get_ports $name]
+      set_output_delay 0 -clock $clock [get_ports $name]
+    }
+    proc arrival_at {port} {
+      set arrival {}
+      foreach side {max min} {
+        with_output_to_variable text { report_checks -to [get_ports $port] -path_delay $side -digits 3 }
+        if {[regexp {(-?[0-9.]+)\s+data arrival time} $text -> time]} {
+          lappend arrival $side $time
+        }
+      }
+      return $arrival
+    }
+
+    set arrival [arrival_at m_axis_tvalid]
     set channel [open $work_dir/clock_to_output_$tag.txt w]
     puts $channel $arrival
     close $channel
@@ -298,6 +475,47 @@ switch -- $view {
       close $channel
       verdict clock_to_output [expr {[dict get $arrival max] < [dict get $slow max] && [dict get $arrival min] < [dict get $slow min]}] \
         "dsp_clk to m_axis_tvalid [dict get $arrival min] to [dict get $arrival max] ps, against [dict get $slow min] to [dict get $slow max] ps at $corner_tag(slow)"
+    }
+
+    # Added ports against their group, and the fast view against the slow one
+    set arrivals [dict create]
+    dict for {name clock} [dict remove $measured m_axis_tvalid] {
+      dict set arrivals $name [arrival_at $name]
+    }
+    if {[dict size $added] > 0} {
+      set channel [open $work_dir/added_arrival_$tag.txt w]
+      puts $channel $arrivals
+      close $channel
+    }
+    dict for {port expected} $added {
+      set clock [dict get $expected clock]
+      set arrival [expr {[dict exists $arrivals $port] ? [dict get $arrivals $port] : {}}]
+      if {[dict size $arrival] != 2} {
+        verdict clock_to_$port 0 "no path from $clock to $port"
+        continue
+      }
+      set group [dict filter [dict remove $arrivals $port] script {name times} { expr {[dict size $times] == 2} }]
+      set group_range "no other [dict get $expected beside] timed from $clock"
+      if {[dict size $group] > 0} {
+        set group_min [tcl::mathfunc::min {*}[lmap times [dict values $group] { dict get $times min }]]
+        set group_max [tcl::mathfunc::max {*}[lmap times [dict values $group] { dict get $times max }]]
+        set group_range "[dict get $expected beside] $group_min to $group_max ps"
+      }
+      set detail "$clock to $port [dict get $arrival min] to [dict get $arrival max] ps, $group_range"
+      if {$tag eq $corner_tag(slow)} {
+        verdict clock_to_$port 1 $detail
+      } else {
+        set channel [open $work_dir/added_arrival_$corner_tag(slow).txt]
+        set slow_arrivals [read $channel]
+        close $channel
+        if {![dict exists $slow_arrivals $port]} {
+          verdict clock_to_$port 0 "$detail, no arrival at $corner_tag(slow) to compare with"
+          continue
+        }
+        set slow [dict get $slow_arrivals $port]
+        verdict clock_to_$port [expr {[dict get $arrival max] < [dict get $slow max] && [dict get $arrival min] < [dict get $slow min]}] \
+          "$detail, against [dict get $slow min] to [dict get $slow max] ps at $corner_tag(slow)"
+      }
     }
   }
 
@@ -411,6 +629,38 @@ switch -- $view {
         }
       }
       verdict slack $within [join $apart {, }]
+
+      # Added ports: constrained as the first port of their group, the budget from the clock pin
+      # in functional operation, and timed at both corners
+      dict for {port expected} $added {
+        if {[llength [get_ports -quiet $port]] == 0} {
+          verdict added_$port 0 "no port $port"
+          continue
+        }
+        set group [lmap each [get_ports -quiet [dict get $expected beside]] { get_full_name $each }]
+        set reference [lindex [lsort -dictionary [lsearch -all -inline -exact -not $group $port]] 0]
+        set own [port_constraints $content(effective,standalone) $port]
+        set like [string map [list "{$reference}" "{$port}"] [port_constraints $content(effective,standalone) $reference]]
+        set clock [dict get $expected clock]
+        set budgets {}
+        foreach line $own {
+          if {[regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max -add_delay \[get_ports} $line -> value line_clock] && $line_clock eq $clock} {
+            lappend budgets $value
+          }
+        }
+        set budgeted [expr {[llength $budgets] == 1 && abs([lindex $budgets 0] - [dict get $expected budget]) < 1e-6}]
+        set timed {}
+        foreach {side each_corner} {max slow min fast} {
+          with_output_to_variable text { report_checks -to [get_ports $port] -path_delay $side -corner $each_corner -digits 2 }
+          if {[regexp {(-?[0-9.]+)\s+slack} $text -> value]} {
+            lappend timed "[expr {$side eq "max" ? "setup" : "hold"}]_$corner_tag($each_corner) $value"
+          }
+        }
+        set ok [expr {[llength $own] > 0 && $own eq $like && ($budgeted || ($mode ne "func" && [llength $budgets] == 0)) && [llength $timed] == 2}]
+        set budget_text [expr {[llength $budgets] ? "budget [join [lmap value $budgets { format %g $value }] /] ps from $clock" : "no budget from $clock in $mode"}]
+        verdict added_$port $ok "[llength $own] constraints [expr {$own eq $like ? "as" : "unlike"}] $reference,\
+          $budget_text ([dict get $expected budget] ps in func), slack [expr {[llength $timed] ? [join $timed {, }] : "none"}]"
+      }
     }
   }
 

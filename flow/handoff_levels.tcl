@@ -1,0 +1,15 @@
+# Ports that each ECO level adds to release 1.0, as its hand-off views must show them
+#
+# side is the die edge of the pin, and beside the group of pins next to which it is placed.
+# clock and budget give the launching clock and the output budget from its pin in the
+# functional modes, which the port shares with the beside group.
+set level_ports [dict create]
+
+dict set level_ports eco1 agc_valid {
+  direction output
+  layer M4
+  side west
+  beside agc_*
+  clock adc_clk
+  budget 375
+}
