@@ -62,27 +62,32 @@ eco: $(RESULT_DIR)/8_eco.odb
 final: $(RESULT_DIR)/9_final.odb
 
 # Checks of our own
-check-floorplan: $(RESULT_DIR)/5_stitch.odb
-	$(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_floorplan.log; exit $$status
+# A level made by an ECO on an earlier release (CHECK_BASE_DIR, see scripts/checks.mk) is not laid
+# out by the stages above, so its checks take its final database as it stands and never rebuild it.
+check-floorplan: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/5_stitch.odb)
+	@mkdir -p $(CHECK_LOG_DIR)
+	$(CHECK_LEVEL_ENV) $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_LOG_DIR)/check_floorplan.log; exit $$status
 
-check-placed: $(RESULT_DIR)/5_stitch.odb
-	$(PNR) scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_placed.log; exit $$status
+check-placed: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/5_stitch.odb)
+	@mkdir -p $(CHECK_LOG_DIR)
+	$(if $(CHECK_BASE_DIR),PLACED_DB=$(RESULT_DIR)/9_final.odb) $(PNR) scripts/check_placed.tcl > $(CHECK_LOG_DIR)/check_placed.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_LOG_DIR)/check_placed.log; exit $$status
 
 # One session for each mode and corner, then the table of all of them
-clock-report: $(RESULT_DIR)/9_final.odb
-	@mkdir -p $(LOG_DIR)
-	@rm -f $(RESULT_DIR)/reports/clock_insertion.*
-	@for mode in func shift capture; do \
+clock-report: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/9_final.odb)
+	@mkdir -p $(CHECK_LOG_DIR) $(CLOCK_REPORT_DIR)
+	@rm -f $(CLOCK_REPORT_DIR)/clock_insertion.*
+	@export CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) $(CHECK_LEVEL_ENV); \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
-	      > $(LOG_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \
+	      > $(CHECK_LOG_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \
 	  done; \
 	done; \
-	CLOCK_MODE= $(PNR) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1; status=$$?; \
-	cat $(RESULT_DIR)/reports/clock_insertion.rpt 2>/dev/null \
-	  || echo "FAIL clock report: no report, see $(LOG_DIR)/clock_report.log"; \
+	CLOCK_MODE= $(PNR) scripts/clock_report.tcl > $(CHECK_LOG_DIR)/clock_report.log 2>&1; status=$$?; \
+	cat $(CLOCK_REPORT_DIR)/clock_insertion.rpt 2>/dev/null \
+	  || echo "FAIL clock report: no report, see $(CHECK_LOG_DIR)/clock_report.log"; \
 	exit $$status
 
 # Continuous integration
@@ -91,10 +96,10 @@ clock-report: $(RESULT_DIR)/9_final.odb
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_LOG_DIR := build/ci
-CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early
+CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1
 STITCHED_NETLIST := $(RESULT_DIR)/5_stitch.v
 
-.PHONY: ci ci-model ci-function ci-early stitched-netlist check-placed
+.PHONY: ci ci-model ci-function ci-early ci-eco1 stitched-netlist check-placed
 
 # Steps after the flow take its database as it stands. Two of them side by side would
 # otherwise both rebuild a failed stage into the same files.
@@ -139,6 +144,14 @@ $(STITCHED_NETLIST): $(RESULT_DIR)/5_stitch.odb flow/write_netlist.tcl
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/write_netlist.tcl > $(LOG_DIR)/write_netlist.log 2>&1 || (tail -20 $(LOG_DIR)/write_netlist.log; false)
 
+# Release 1.1: the level's lock, design and bench checks, then the ECO on the 1.0 layout and
+# its floorplan and scan targets
+ci-eco1: eco-sources
+	signoff run signoff/$(ECO_LEVEL).toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_SIGNOFF_DIR)/eco1; \
+	  status=$$?; $(MAKE) --no-print-directory eco-layout && \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) check-floorplan; layout=$$?; \
+	  test $$status -eq 0 -a $$layout -eq 0
+
 # The stage writes its DEF beside the database, and the early run takes the DEF
 ci-early: $(RESULT_DIR)/5_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $(RESULT_DIR)/5_stitch.def --out $(CI_SIGNOFF_DIR)/early
@@ -163,10 +176,14 @@ $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
-signoff: gds
+# Release 1.0 first, then the ECO level of release 1.1 on its final database
+signoff: gds eco-gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
-	  test $$status -eq 0 -a $$own -eq 0
+	  signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES); eco_status=$$?; \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) own-checks clock-report check-floorplan; eco_own=$$?; \
+	  echo "sign-off $(DESIGN): $$status, own checks: $$own; sign-off $(ECO_LEVEL): $$eco_status, own checks: $$eco_own"; \
+	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0
 
 SIGNOFF_CORES ?= 8
 
@@ -176,3 +193,4 @@ picture: $(RESULT_DIR)/9_final.odb
 
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -16,19 +16,38 @@ proc microns {value} {
   return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
 }
 
-foreach file {3_scan.def 5_stitch.odb} {
-  if {![file exists $result_dir/$file]} {
-    puts "FAIL files: $result_dir/$file is missing"
+# Level
+# An ECO level patches the routed database of an earlier release (CHECK_BASE_DIR) and has no scan
+# swap or stitch of its own. Its final database is judged, and utilization is that of the release.
+set base_dir [setting CHECK_BASE_DIR ""]
+set new_ports [setting CHECK_NEW_PORTS ""]
+set new_flops [setting CHECK_NEW_FLOPS ""]
+if {$base_dir eq ""} {
+  set layout_db $result_dir/5_stitch.odb
+  set scan_def $result_dir/3_scan.def
+  set utilization_stage "after the scan swap"
+  set required [list $scan_def $layout_db]
+} else {
+  set layout_db $result_dir/9_final.odb
+  set scan_def $base_dir/3_scan.def
+  set utilization_stage "after the scan swap of $base_dir"
+  set base_def $base_dir/9_final.def
+  set base_chain_report $base_dir/reports/scan_chains.rpt
+  set required [list $scan_def $layout_db $result_dir/9_final.def $base_def $base_chain_report]
+}
+foreach file $required {
+  if {![file exists $file]} {
+    puts "FAIL files: $file is missing"
     exit 1
   }
 }
 
 # Utilization right after the scan swap, from that stage's DEF
 read_libraries
-read_db $result_dir/5_stitch.odb
+read_db $layout_db
 set dbu [[block] getDbUnitsPerMicron]
 set used 0.0
-set definition [open $result_dir/3_scan.def]
+set definition [open $scan_def]
 set in_components 0
 while {[gets $definition line] >= 0} {
   if {[regexp {^COMPONENTS} $line]} {
@@ -46,7 +65,7 @@ close $definition
 set core [[block] getCoreArea]
 set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.4f after the scan swap, target %.2f +/- %.2f" $utilization $target_utilization $utilization_tolerance]
+  [format "%.4f %s, target %.2f +/- %.2f" $utilization $utilization_stage $target_utilization $utilization_tolerance]
 
 # Placed design
 set die [[block] getDieArea]
@@ -274,11 +293,14 @@ proc scan_input_loads {net} {
   return $loads
 }
 
+# Hold repair on the routed database strings a dozen buffers or more onto some scan paths
+set buffer_depth 64
+
 # Follows a net forward through buffers and inverters to the scan input it feeds
 proc next_scan_flop {net} {
   set frontier [list $net]
   set found {}
-  for {set depth 0} {$depth < 8 && $frontier ne {}} {incr depth} {
+  for {set depth 0} {$depth < $::buffer_depth && $frontier ne {}} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       lappend found {*}[scan_input_loads $current]
@@ -299,7 +321,7 @@ proc next_scan_flop {net} {
 
 proc reaches_port {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && $frontier ne {}} {incr depth} {
+  for {set depth 0} {$depth < $::buffer_depth && $frontier ne {}} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
@@ -343,6 +365,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order_ok 1
   set length 0
   set last NULL
+  set members {}
   while {$flop ne "NULL" && $length <= $scan_total} {
     lassign [flop_clocking $flop] domain falling
     lappend domains $domain
@@ -354,6 +377,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     incr length
     set last $flop
+    lappend members [$flop getName]
     if {[catch {next_scan_flop [[$flop findITerm QN] getNet]} flop]} {
       lappend problems $flop
       set flop NULL
@@ -383,6 +407,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   lappend lengths([lindex $domains 0]) $length
+  set chain_members($chain) $members
+  set chain_domain($chain) [lindex $domains 0]
   incr chained $length
   puts [format "chain %2d: %-8s %5d flops" $chain [lindex $domains 0] $length]
 }
@@ -406,6 +432,283 @@ foreach inst [[block] getInsts] {
   }
 }
 verdict scan_coverage [expr {[llength $plain] == 0}] "[llength $plain] plain flops outside the clock controllers [lrange $plain 0 3]"
+
+# ECO against its release
+# Ports, chains and wiring are compared with the files that the release's final stage wrote.
+proc def_pins {file} {
+  set stream [open $file]
+  set units 0
+  set in_pins 0
+  set statement {}
+  set pins {}
+  while {[gets $stream line] >= 0} {
+    if {!$in_pins} {
+      regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+      set in_pins [regexp {^PINS } $line]
+      continue
+    }
+    if {[regexp {^END PINS} $line]} {
+      break
+    }
+    append statement " " [string trim $line]
+    if {![string match "*;" $statement]} {
+      continue
+    }
+    set text $statement
+    set statement {}
+    if {[regexp {\+ USE (POWER|GROUND)} $text]} {
+      continue
+    }
+    set number {(-?\d+)}
+    if {$units == 0 || [regexp -all {\+ LAYER } $text] != 1 || ![regexp "^ - (\\S+) .*\\+ LAYER (\\S+) \\( $number $number \\) \\( $number $number \\).*\\+ (?:PLACED|FIXED) \\( $number $number \\) N ;\$" \
+        $text -> name layer x0 y0 x1 y1 x y]} {
+      close $stream
+      error "unparsed pin in $file: [string range $text 0 160]"
+    }
+    set scale [expr {double([[block] getDbUnitsPerMicron]) / $units}]
+    dict set pins $name [list $layer {*}[lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] {
+      expr {round($value * $scale)}
+    }]]
+  }
+  close $stream
+  if {!$in_pins} {
+    error "no PINS section in $file"
+  }
+  return $pins
+}
+
+proc port_shape {bterm} {
+  set shape {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $shape
+}
+
+# Layers of the regular nets' wiring, with the number of segments on each
+proc def_wire_layers {file} {
+  set stream [open $file]
+  set in_nets 0
+  set layers {}
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) (\w+)} $line] {
+      dict incr layers $layer
+    }
+  }
+  close $stream
+  return $layers
+}
+
+# Instances of a register: its name, alone or followed by a bit index or the cell suffix
+proc register_instances {names register} {
+  set quoted [regsub -all {[][\\$.*+?(){}^|]} $register {\\&}]
+  return [lsearch -all -inline -regexp $names "^$quoted\(\\$|\\\\?\\\[|\$\)"]
+}
+
+if {$base_dir ne ""} {
+  # Ports
+  set ports_now {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      dict set ports_now [$bterm getName] [port_shape $bterm]
+    }
+  }
+  set scan_changed {}
+  if {[catch {def_pins $base_def} base_pins]} {
+    verdict ports_added 0 $base_pins
+    set base_pins {}
+  } else {
+    set added {}
+    set removed {}
+    set changed {}
+    dict for {port shape} $base_pins {
+      if {![dict exists $ports_now $port]} {
+        lappend removed $port
+      } elseif {[dict get $ports_now $port] ne $shape} {
+        if {[string match scan_* $port]} {
+          lappend scan_changed "$port ([dict get $ports_now $port] in place of $shape)"
+        } else {
+          lappend changed "$port ([dict get $ports_now $port] in place of $shape)"
+        }
+      }
+    }
+    foreach port [dict keys $ports_now] {
+      if {![dict exists $base_pins $port]} {
+        lappend added $port
+      }
+    }
+    verdict ports_added [expr {[lsort $added] eq [lsort $new_ports] && [llength $removed] == 0}] \
+      "added {[lsort $added]}, expected {[lsort $new_ports]}, [llength $removed] release ports gone [lrange $removed 0 4]"
+    verdict ports_kept [expr {[llength $changed] == 0}] \
+      "[llength $changed] of [dict size $base_pins] release ports moved or on another layer [lrange $changed 0 2]"
+  }
+
+  # New ports: edge, layer and place among the release's ports of the same rule
+  foreach port $new_ports {
+    set bterm [[block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+      verdict new_port_$port 0 "no port $port"
+      continue
+    }
+    set pattern {}
+    set want {}
+    foreach {rule side} $rules {
+      if {[string match $rule $port]} {
+        set pattern $rule
+        set want $side
+        break
+      }
+    }
+    set side [port_side $bterm]
+    set along [expr {$want in {west east} ? "y" : "x"}]
+    set want_layer [expr {$want in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+    set shape [port_shape $bterm]
+    set layers [lsort -unique [lmap {layer x0 y0 x1 y1} $shape { set layer }]]
+    set box [$bterm getBBox]
+    set centre [expr {$along eq "y" ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+
+    set neighbours {}
+    dict for {other other_shape} $base_pins {
+      if {$pattern ne {} && [string match $pattern $other]} {
+        lassign $other_shape - x0 y0 x1 y1
+        lappend neighbours [expr {$along eq "y" ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+      }
+    }
+    set neighbours [lsort -real $neighbours]
+    set among 0
+    set span "no release port matches $pattern"
+    if {[llength $neighbours] > 1} {
+      set low [lindex $neighbours 0]
+      set high [lindex $neighbours end]
+      set pitch [expr {($high - $low) / ([llength $neighbours] - 1)}]
+      set among [expr {$centre >= $low - $pitch && $centre <= $high + $pitch}]
+      set span [format "%s pins of the release from %.3f to %.3f um, pitch %.3f um" $pattern \
+        [microns $low] [microns $high] [microns $pitch]]
+    }
+
+    # A pin may not overlap or touch another one on its layer
+    set touching {}
+    foreach other [[block] getBTerms] {
+      if {$other eq $bterm || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach {layer x0 y0 x1 y1} [port_shape $other] {
+        foreach {own_layer own_x0 own_y0 own_x1 own_y1} $shape {
+          if {$layer eq $own_layer && $x0 <= $own_x1 && $x1 >= $own_x0 && $y0 <= $own_y1 && $y1 >= $own_y0} {
+            lappend touching [$other getName]
+          }
+        }
+      }
+    }
+    set ok [expr {$want ne {} && $side eq $want && $layers eq [list $want_layer] && $among && [llength $touching] == 0}]
+    verdict new_port_$port $ok [format "%s edge on %s at %s %.3f um (want %s on %s), %s, %d pins touching %s" \
+      $side [join $layers ,] $along [microns $centre] [expr {$want eq {} ? "a rule" : $want}] $want_layer $span \
+      [llength $touching] [lrange $touching 0 3]]
+  }
+
+  # Wiring stays on the release's layers and below the top signal layer
+  set top_level [[[[ord::get_db] getTech] findLayer $max_signal_layer] getRoutingLevel]
+  set eco_layers [def_wire_layers $result_dir/9_final.def]
+  set base_layers [def_wire_layers $base_def]
+  set foreign {}
+  foreach layer [dict keys $eco_layers] {
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    if {![dict exists $base_layers $layer] || $tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $top_level} {
+      lappend foreign $layer
+    }
+  }
+  verdict routed_layers [expr {[dict size $eco_layers] > 0 && [llength $foreign] == 0}] \
+    "signal wiring on [lsort [dict keys $eco_layers]], release on [lsort [dict keys $base_layers]], top signal $max_signal_layer, other layers: $foreign"
+
+  # Chains against the release's stitch report
+  set report_problems {}
+  set stream [open $base_chain_report]
+  while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq "" || [regexp {^chain\s+domain} $line]} {
+      continue
+    }
+    if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)$} $line -> chain domain length falling last_name]} {
+      lappend report_problems "unparsed line in $base_chain_report: $line"
+      continue
+    }
+    set base_length($chain) $length
+    set base_last($chain) $last_name
+  }
+  close $stream
+
+  set flop_names {}
+  foreach inst [[block] getInsts] {
+    lappend flop_names [$inst getName]
+  }
+  set added_flops {}
+  foreach register $new_flops {
+    set found [register_instances $flop_names $register]
+    if {$found eq {}} {
+      lappend report_problems "no instance of $register"
+    }
+    lappend added_flops {*}$found
+  }
+
+  set grown {}
+  set ends {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    if {![info exists base_length($chain)]} {
+      lappend report_problems "chain $chain is not in $base_chain_report"
+      continue
+    }
+    if {![info exists chain_members($chain)]} {
+      lappend report_problems "chain $chain was not traced"
+      continue
+    }
+    set members $chain_members($chain)
+    if {[llength $members] != $base_length($chain)} {
+      lappend grown $chain
+    }
+    if {[lindex $members end] ne $base_last($chain)} {
+      lappend ends "chain $chain ends on [lindex $members end], in the release on $base_last($chain)"
+    }
+  }
+  set growth_ok [expr {[llength $report_problems] == 0}]
+  set detail {}
+  if {[llength $added_flops] == 0} {
+    set growth_ok [expr {$growth_ok && [llength $grown] == 0}]
+    set detail "no new flop named, [llength $grown] chains of another length [lrange $grown 0 3]"
+  } elseif {[llength $grown] != 1} {
+    set growth_ok 0
+    set detail "[llength $grown] chains of another length than in the release {[lmap chain $grown {
+      string cat $chain: [llength $chain_members($chain)]/$base_length($chain)
+    }]}"
+  } else {
+    set chain [lindex $grown 0]
+    set members $chain_members($chain)
+    set growth [expr {[llength $members] - $base_length($chain)}]
+    set places {}
+    foreach flop $added_flops {
+      set index [lsearch -exact $members $flop]
+      if {$index <= 0 || $index >= [llength $members] - 1} {
+        set growth_ok 0
+      }
+      lappend places "$flop at [expr {$index < 0 ? {none} : $index + 1}]"
+    }
+    if {$growth != [llength $added_flops]} {
+      set growth_ok 0
+    }
+    set detail "chain $chain ($chain_domain($chain)) holds [llength $members] flops against $base_length($chain) in the release,\
+      [llength $added_flops] new: [join $places {, }]; the others unchanged"
+  }
+  verdict scan_growth $growth_ok "$detail [join [lrange $report_problems 0 3] {; }]"
+  verdict scan_ports [expr {[llength $scan_changed] == 0 && [llength $ends] == 0 && [dict size $base_pins] > 0}] \
+    "[llength $scan_changed] scan ports moved [lrange $scan_changed 0 1], [llength $ends] chains end elsewhere [lrange $ends 0 1]"
+}
 
 if {$failures > 0} {
   puts "FAIL floorplan check: $failures failed"

@@ -5,14 +5,36 @@ CHECK_NETLIST ?= $(RESULT_DIR)/$(DESIGN).v
 CHECK_SPEF ?= $(RESULT_DIR)/$(DESIGN).spef
 CHECK_SDC ?= $(RESULT_DIR)/$(DESIGN).sdc
 CHECK_SCAN_REPORT ?= $(RESULT_DIR)/reports/scan_chains.rpt
-CHECK_RTL ?= $(RTL_SOURCES)
+CHECK_SOURCE_DIR ?=
+CHECK_RTL ?= $(if $(CHECK_SOURCE_DIR),$(addprefix $(CHECK_SOURCE_DIR)/,$(RTL_SOURCES)),$(RTL_SOURCES))
+CHECK_DEFINES ?=
+CHECK_BENCH_DIR ?= tb
 CHECK_SECONDS ?= 1800
 SLVT_LIMIT_PCT ?= 35
 IDLE_LIMIT_PCT ?= 15
 
 MEMORY_MODEL := tb/models/fakeregfile_128x64.sv
-BENCH_SOURCES := rtl/halfband_coefficients_pkg.sv tb/rancagua_adc_tb_pkg.sv tb/rancagua_adc_tb.sv
+BENCH_SOURCES := $(filter %halfband_coefficients_pkg.sv,$(CHECK_RTL)) \
+  $(CHECK_BENCH_DIR)/rancagua_adc_tb_pkg.sv $(CHECK_BENCH_DIR)/rancagua_adc_tb.sv
 VERDICT := scripts/check_verdict.sh
+CHECK_SIM_DEFINES = $(foreach define,$(CHECK_DEFINES),$(CHECK_SIM_DEFINE) $(define))
+
+# Level
+# Release 1.0 takes the defaults. A level made by an ECO on the routed database of an earlier
+# release names that release's layout directory and the ports and registers that the ECO adds, and
+# checks its patched sources (CHECK_SOURCE_DIR) with the bench defines of its new ports, as in
+#   make own-checks check-floorplan check-placed clock-report RESULT_DIR=build/rancagua_adc_eco1
+#     CHECK_DIR=build/checks-eco1 CHECK_SOURCE_DIR=build/eco/src CHECK_BENCH_DIR=build/eco/src/tb
+#     CHECK_DEFINES=AGC_VALID CHECK_BASE_DIR=build/rancagua_adc CHECK_NEW_PORTS=agc_valid
+#     CHECK_NEW_FLOPS=agc_valid_out METASTABILITY_SIGNOFF=build/signoff/rancagua_adc_eco1/timing/func/SS/sta.tsv
+# The logs of the layout checks and the clock report go to CHECK_LOG_DIR and CLOCK_REPORT_DIR, by
+# default the level's own layout directory.
+CHECK_BASE_DIR ?=
+CHECK_NEW_PORTS ?=
+CHECK_NEW_FLOPS ?=
+CHECK_LOG_DIR ?= $(LOG_DIR)
+CLOCK_REPORT_DIR ?= $(RESULT_DIR)/reports
+CHECK_LEVEL_ENV = CHECK_BASE_DIR=$(CHECK_BASE_DIR) CHECK_NEW_PORTS="$(CHECK_NEW_PORTS)" CHECK_NEW_FLOPS="$(CHECK_NEW_FLOPS)"
 
 # Typical corner Liberty of the three thresholds
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
@@ -50,8 +72,9 @@ check-scan-shift: $(CELLS_UNKNOWN)
 	@python3 scripts/scan_shift/trace_chains.py $(CHECK_NETLIST) --report $(CHECK_SCAN_REPORT) \
 	  --header $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/trace.log 2>&1; \
 	  status=$$?; cat $(SCAN_DIR)/trace.log; \
-	  timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_INCLUDE) $(SCAN_DIR) $(CELLS_UNKNOWN) $(CHECK_NETLIST) \
-	    $(MEMORY_MODEL) scripts/scan_shift/scan_shift_tb.sv $(CHECK_SIM_TOP) scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; \
+	  timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_DEFINES) $(CHECK_SIM_INCLUDE) $(SCAN_DIR) $(CELLS_UNKNOWN) \
+	    $(CHECK_NETLIST) $(MEMORY_MODEL) scripts/scan_shift/scan_shift_tb.sv $(CHECK_SIM_TOP) scan_shift_tb \
+	    > $(SCAN_DIR)/sim.log 2>&1; \
 	  $(VERDICT) $(SCAN_DIR)/sim.log scan-shift $$? && test $$status -eq 0
 
 # Capture pulses of both clock controllers, on the RTL and on the final netlist
@@ -59,14 +82,15 @@ CAPTURE_DIR := $(CHECK_DIR)/capture
 
 check-capture: $(CELLS_RTL)
 	@mkdir -p $(CAPTURE_DIR)
-	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
+	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CHECK_SIM_DEFINES) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
 	  scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb > $(CAPTURE_DIR)/rtl.log 2>&1; \
 	  $(VERDICT) $(CAPTURE_DIR)/rtl.log capture $$?
 
 check-capture-netlist: $(CELLS_UNKNOWN)
 	@mkdir -p $(CAPTURE_DIR)
-	@timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_DEFINE) NETLIST $(CELLS_UNKNOWN) $(CHECK_NETLIST) \
-	  $(MEMORY_MODEL) scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb > $(CAPTURE_DIR)/netlist.log 2>&1; \
+	@timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_DEFINE) NETLIST $(CHECK_SIM_DEFINES) $(CELLS_UNKNOWN) \
+	  $(CHECK_NETLIST) $(MEMORY_MODEL) scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb \
+	  > $(CAPTURE_DIR)/netlist.log 2>&1; \
 	  $(VERDICT) $(CAPTURE_DIR)/netlist.log capture $$?
 
 # Control outputs known after reset, four-state RTL from an unknown start
@@ -74,19 +98,20 @@ FOURSTATE_DIR := $(CHECK_DIR)/fourstate
 
 check-fourstate: $(CELLS_RTL)
 	@mkdir -p $(FOURSTATE_DIR)
-	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
+	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CHECK_SIM_DEFINES) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
 	  scripts/fourstate/fourstate_tb.sv $(CHECK_SIM_TOP) fourstate_tb > $(FOURSTATE_DIR)/rtl.log 2>&1; \
 	  $(VERDICT) $(FOURSTATE_DIR)/rtl.log fourstate $$?
 
 # Idle against workload standard-cell power, final netlist with parasitics
 IDLE_DIR := $(CHECK_DIR)/idle_ratio
+IDLE_MEMORY_MODEL := $(CHECK_BENCH_DIR)/models/$(notdir $(MEMORY_MODEL))
 
 check-idle-ratio: $(CELLS_RTL) $(CELLS_RANDOM)
 	@mkdir -p $(IDLE_DIR)
-	@RTL_BENCH="$(CHECK_SIM) $(CHECK_SIM_INCLUDE) tb $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
-	    $(filter-out rtl/%,$(BENCH_SOURCES)) $(CHECK_SIM_TOP) rancagua_adc_tb" \
-	  NETLIST_BENCH="$(CHECK_SIM_GATES) $(CHECK_SIM_SEED) $(CHECK_SIM_INCLUDE) tb $(CELLS_RANDOM) $(CHECK_NETLIST) \
-	    $(MEMORY_MODEL) $(BENCH_SOURCES) scripts/idle_ratio/power_top.sv $(CHECK_SIM_TOP) power_top" \
+	@RTL_BENCH="$(CHECK_SIM) $(CHECK_SIM_INCLUDE) $(CHECK_BENCH_DIR) $(CELLS_RTL) $(CHECK_RTL) $(IDLE_MEMORY_MODEL) \
+	    $(filter-out $(CHECK_RTL),$(BENCH_SOURCES)) $(CHECK_SIM_TOP) rancagua_adc_tb" \
+	  NETLIST_BENCH="$(CHECK_SIM_GATES) $(CHECK_SIM_SEED) $(CHECK_SIM_INCLUDE) $(CHECK_BENCH_DIR) $(CELLS_RANDOM) \
+	    $(CHECK_NETLIST) $(IDLE_MEMORY_MODEL) $(BENCH_SOURCES) scripts/idle_ratio/power_top.sv $(CHECK_SIM_TOP) power_top" \
 	  ACTIVITY_OPTIONS="$(CHECK_SIM_ACTIVITY)" POWER_TOOL="$(CHECK_POWER)" \
 	  POWER_LEFS="$(POWER_LEF)" POWER_LIBS="$(POWER_LIBERTY)" POWER_NETLIST=$(CHECK_NETLIST) \
 	  POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(CHECK_SDC) \

@@ -4,6 +4,9 @@ source flow/common.tcl
 
 set modes {func shift capture}
 set shift_clock scan_clk
+set report_dir [setting CLOCK_REPORT_DIR $report_dir]
+set base_dir [setting CHECK_BASE_DIR ""]
+set new_flops [setting CHECK_NEW_FLOPS ""]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT $insertion_limit]
 set skew_limit [setting CLOCK_SKEW_LIMIT $skew_limit]
 
@@ -81,6 +84,17 @@ proc late_arrivals {pin edge} {
   }
   $paths finish
   return $found
+}
+
+# Registers that an ECO adds: the name alone or followed by a bit index or the cell suffix
+proc is_new_register {cell_name} {
+  foreach register $::new_flops {
+    set quoted [regsub -all {[][\\$.*+?(){}^|]} $register {\\&}]
+    if {[regexp "^$quoted\(\\$|\\\\?\\\[|\$\)" $cell_name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc give_up {text} {
@@ -233,6 +247,19 @@ if {$mode ne ""} {
     }
   }
 
+  # Clock pins of the registers that an ECO adds, with the net and cell that drive them
+  dict for {name pin} [expr {$new_flops eq {} ? {} : $clock_pins}] {
+    set cell [get_cells -of_objects $pin]
+    if {![is_new_register [get_full_name $cell]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver_cell [expr {$driver eq "" ? "-" : [get_full_name [get_cells -of_objects $driver]]}]
+    set domain [expr {[dict exists $member $name] ? [dict get $member $name] : "-"}]
+    puts $session [join [list added $name $domain [get_full_name $net] $driver_cell] \t]
+  }
+
   foreach domain $fast_domains {
     set clock [expr {$mode eq "shift" ? $shift_clock : $domain}]
     set pins [lsort -real -index 1 $timed($domain)]
@@ -258,6 +285,7 @@ if {$mode ne ""} {
 # Table of all sessions
 set faults {}
 set notes {}
+set added_pins {}
 set seconds 0.0
 foreach mode $modes {
   foreach corner $corners {
@@ -287,6 +315,9 @@ foreach mode $modes {
           if {[lindex $fields 1] ni $notes} {
             lappend notes [lindex $fields 1]
           }
+        }
+        added {
+          dict set added_pins [lindex $fields 1] [lrange $fields 2 end]
         }
         time {
           set seconds [expr {$seconds + [lindex $fields 1]}]
@@ -339,6 +370,74 @@ foreach domain $fast_domains {
   }
 }
 
+# Sinks against the release that an ECO starts from
+# Every row must hold the release's pins and those of the added registers, and each added register
+# must hang on a clock net and driver that the release already has.
+set sink_lines {}
+if {$base_dir ne ""} {
+  set base_report $base_dir/reports/clock_insertion.rpt
+  set base_netlist $base_dir/$design_name.v
+  if {![file exists $base_report] || ![file exists $base_netlist]} {
+    lappend faults "missing $base_report or $base_netlist"
+  } else {
+    set stream [open $base_report]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^(\S+)\s+(func|shift|capture)\s+(\S+)\s+\S+\s+(\d+)\s} $line -> domain mode tag count]} {
+        set base_count($domain,$mode,$tag) $count
+      }
+    }
+    close $stream
+    set stream [open $base_netlist]
+    set release_text [read $stream]
+    close $stream
+
+    set added_count {}
+    foreach domain $fast_domains {
+      dict set added_count $domain 0
+    }
+    dict for {name fields} $added_pins {
+      lassign $fields domain net driver
+      set known {}
+      foreach object [list $net $driver] {
+        set found [expr {[string first " $object " $release_text] >= 0 || [string first " $object;" $release_text] >= 0
+                         || [string first "\\$object " $release_text] >= 0}]
+        lappend known $found
+      }
+      if {$domain ni $fast_domains} {
+        lappend faults "added $name is reached from no fast clock"
+      } else {
+        dict incr added_count $domain
+      }
+      if {[lindex $known 0] && [lindex $known 1]} {
+        lappend sink_lines "added $name: $domain, on $net from $driver, both in the release"
+      } else {
+        lappend faults "added $name: $domain, on $net from $driver, not both in the release netlist $base_netlist"
+      }
+    }
+    if {[dict size $added_pins] == 0 && $new_flops ne {}} {
+      lappend faults "no clock pin of $new_flops"
+    }
+    foreach domain $fast_domains {
+      foreach mode $modes {
+        foreach corner $corners {
+          set tag $corner_tag($corner)
+          set count [lindex $result($domain,$mode,$tag) 1]
+          if {![info exists base_count($domain,$mode,$tag)]} {
+            lappend faults "$domain $mode $tag: no row in $base_report"
+            continue
+          }
+          set want [expr {$base_count($domain,$mode,$tag) + [dict get $added_count $domain]}]
+          if {$count ne $want} {
+            lappend faults "$domain $mode $tag: $count pins, $base_count($domain,$mode,$tag) in the release and\
+              [dict get $added_count $domain] added"
+          }
+        }
+      }
+      lappend sink_lines "$domain: [dict get $added_count $domain] clock pins of added registers"
+    }
+  }
+}
+
 set text [list \
   "Clock insertion delay and skew: $result_dir/9_final.odb with $result_dir/$design_name.spef" \
   "" \
@@ -351,6 +450,9 @@ set text [list \
   "limits: insertion $insertion_limit ps, skew $skew_limit ps"]
 if {[llength $places] > 0} {
   lappend text "" {*}$places
+}
+if {[llength $sink_lines] > 0} {
+  lappend text "" "Sinks against $base_dir:" {*}$sink_lines
 }
 lappend text "" {*}$notes "sessions: [format %.0f $seconds] s in all"
 if {[llength $faults] > 0} {

@@ -34,6 +34,7 @@ module capture_tb;
   logic [3:0]  cnv_dither_b;
   logic [15:0] agc_i;
   logic [15:0] agc_q;
+  logic        agc_valid;
   logic [31:0] m_axis_tdata;
   logic        m_axis_tvalid;
   logic        s_axil_awready;
@@ -56,6 +57,9 @@ module capture_tb;
     .cnv_dither_b   (cnv_dither_b),
     .agc_i          (agc_i),
     .agc_q          (agc_q),
+`ifdef AGC_VALID
+    .agc_valid      (agc_valid),
+`endif
     .dsp_clk        (dsp_clk),
     .dsp_rst_n      (dsp_rst_n),
     .m_axis_tdata   (m_axis_tdata),

@@ -28,6 +28,7 @@ module fourstate_tb;
   logic [3:0]  cnv_dither_b;
   logic [15:0] agc_i;
   logic [15:0] agc_q;
+  logic        agc_valid;
   logic [31:0] m_axis_tdata;
   logic        m_axis_tvalid;
   logic        s_axil_awready;
@@ -50,6 +51,9 @@ module fourstate_tb;
     .cnv_dither_b   (cnv_dither_b),
     .agc_i          (agc_i),
     .agc_q          (agc_q),
+`ifdef AGC_VALID
+    .agc_valid      (agc_valid),
+`endif
     .dsp_clk        (dsp_clk),
     .dsp_rst_n      (dsp_rst_n),
     .m_axis_tdata   (m_axis_tdata),
@@ -98,6 +102,9 @@ module fourstate_tb;
              '{"s_axil_bresp", 16'(s_axil_bresp)}, '{"s_axil_rresp", 16'(s_axil_rresp)},
              '{"cnv_dither_a", 16'(cnv_dither_a)}, '{"cnv_dither_b", 16'(cnv_dither_b)},
              '{"agc_i", agc_i}, '{"agc_q", agc_q}};
+`ifdef AGC_VALID
+    list.push_back('{"agc_valid", 16'(agc_valid)});
+`endif
   endfunction
 
   bit checking = 0;
@@ -116,6 +123,20 @@ module fourstate_tb;
       end
     end
   end
+
+`ifdef AGC_VALID
+  // The bench never sets RUN, so agc_valid must stay 0 from reset on. It is watched on every
+  // adc_clk cycle, since a pulse of one cycle falls between two axi_clk samples.
+  int  agc_valid_high = 0;
+  real first_high;
+
+  always @(negedge adc_clk) begin
+    if (checking && agc_valid === 1'b1) begin
+      if (agc_valid_high == 0) first_high = $realtime;
+      agc_valid_high++;
+    end
+  end
+`endif
 
   // Handshakes are judged on the values ahead of each rising edge
   task automatic axi_write(input logic [13:0] address, input logic [31:0] data);
@@ -214,6 +235,15 @@ module fourstate_tb;
         $display("PASS fourstate %s: known in every cycle after reset", name);
       end
     end
+`ifdef AGC_VALID
+    if (agc_valid_high > 0) begin
+      $display("FAIL fourstate agc_valid low: 1 in %0d adc_clk cycles after reset, first at %.3f ns", agc_valid_high,
+               first_high);
+      failures++;
+    end else begin
+      $display("PASS fourstate agc_valid low: 0 in every adc_clk cycle after reset");
+    end
+`endif
     if (failures == 0) $display("PASS fourstate: every control output known after reset");
     else $display("FAIL fourstate: %0d findings", failures);
     $finish;

@@ -17,12 +17,13 @@ module scan_shift_tb;
   logic        axi_rst_n = 0;
   logic        scan_mode = 0;
   logic        scan_en = 0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
   logic [3:0]  cnv_dither_a;
   logic [3:0]  cnv_dither_b;
   logic [15:0] agc_i;
   logic [15:0] agc_q;
+  logic        agc_valid;
   logic [31:0] m_axis_tdata;
   logic        m_axis_tvalid;
   logic        s_axil_awready;
@@ -45,6 +46,9 @@ module scan_shift_tb;
     .cnv_dither_b   (cnv_dither_b),
     .agc_i          (agc_i),
     .agc_q          (agc_q),
+`ifdef AGC_VALID
+    .agc_valid      (agc_valid),
+`endif
     .dsp_clk        (dsp_clk),
     .dsp_rst_n      (dsp_rst_n),
     .m_axis_tdata   (m_axis_tdata),
@@ -89,13 +93,8 @@ module scan_shift_tb;
     return position - 64 != 31 - chain;
   endfunction
 
-  function automatic int longest_latency();
-    int longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) if (CHAIN_LATENCY[chain] > longest) longest = CHAIN_LATENCY[chain];
-    return longest;
-  endfunction
-
-  localparam int CYCLES = PATTERN_BITS + 900;
+  // Shift long enough for the pattern to leave the longest chain, with room to find it when it comes late
+  localparam int CYCLES = 2 * PATTERN_BITS + LONGEST_LATENCY;
   logic [CHAINS-1:0] observed [CYCLES];
 
   initial begin
@@ -103,10 +102,6 @@ module scan_shift_tb;
     int failed_chains;
     int found;
     bit match;
-    if (longest_latency() + PATTERN_BITS > CYCLES) begin
-      $display("FAIL scan-shift: a chain of %0d cycles is longer than the bench allows", longest_latency());
-      $finish;
-    end
 
     // Mode changes only while scan_clk is low
     #20;

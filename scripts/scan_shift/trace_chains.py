@@ -17,14 +17,18 @@ def normal(net):
 
 
 def read_netlist(path):
-    """Instances as (cell, name, {pin: net}) for single-bit connections."""
+    """Instances as (cell, name, {pin: net}) for single-bit connections, and the width of scan_in."""
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r'//[^\n]*', '', text)
     instances = []
     assigns = []
+    scan_width = None
     for statement in text.split(';'):
         statement = statement.strip()
+        port = re.fullmatch(r'input\s*\[(\d+):0\]\s*scan_in', statement)
+        if port:
+            scan_width = int(port.group(1)) + 1
         if not statement or statement.startswith(('wire', 'input', 'output', 'module', 'endmodule')):
             continue
         if statement.startswith('assign'):
@@ -36,7 +40,7 @@ def read_netlist(path):
             continue
         pins = {pin: normal(net) for pin, net, _ in CONNECTION.findall(match.group(3))}
         instances.append((match.group(1), match.group(2), pins))
-    return instances, assigns
+    return instances, assigns, scan_width
 
 
 def trace(instances, assigns, chains):
@@ -123,18 +127,22 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('netlist')
-    parser.add_argument('--chains', type=int, default=16)
+    parser.add_argument('--chains', type=int, help='number of chains (default: the width of scan_in)')
     parser.add_argument('--report', help='scan chain report of the layout, to compare lengths with')
     parser.add_argument('--header', required=True, help='SystemVerilog include with the chains\' figures')
     arguments = parser.parse_args()
 
     try:
-        instances, assigns = read_netlist(arguments.netlist)
+        instances, assigns, scan_width = read_netlist(arguments.netlist)
         report = read_report(arguments.report) if arguments.report else {}
     except OSError as error:
         print(f'FAIL scan-shift: {error}')
         sys.exit(2)
-    results = trace(instances, assigns, arguments.chains)
+    chains = arguments.chains or scan_width
+    if not chains:
+        print(f'FAIL scan-shift: no scan_in port in {arguments.netlist}')
+        sys.exit(2)
+    results = trace(instances, assigns, chains)
 
     failed = False
     print(f"{'chain':>5} {'flops':>6} {'falling':>7} {'inverting':>9}  last flop")
@@ -149,10 +157,16 @@ def main():
                   f"report says {expected}")
             failed = True
 
+    extra = sorted(set(report) - set(range(chains)))
+    if extra:
+        print(f'FAIL scan-shift: {arguments.report} lists chains {extra} beyond the {chains} of the netlist')
+        failed = True
+
     # A falling-edge flop at the head of a chain takes scan_in half a cycle early
     latency = [r['flops'] - (1 if r['falling'] else 0) for r in results]
     with open(arguments.header, 'w') as handle:
-        handle.write(f'localparam int CHAINS = {arguments.chains};\n')
+        handle.write(f'localparam int CHAINS = {chains};\n')
+        handle.write(f'localparam int LONGEST_LATENCY = {max(latency)};\n')
         handle.write('localparam int CHAIN_FLOPS [CHAINS] = \'{' + ', '.join(str(r['flops']) for r in results) + '};\n')
         handle.write('localparam int CHAIN_LATENCY [CHAINS] = \'{' + ', '.join(map(str, latency)) + '};\n')
         handle.write('localparam bit CHAIN_INVERTS [CHAINS] = \'{' + ', '.join(str(r['inverting']) for r in results) + '};\n')
