@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements by reading concrete cases through it. Each fault that could be
 shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
 of the plan, and rows R16 to R23 from a reading of the landed repository, its runs and the characterization of the placed cells.
+Rows E1 to E4 come from the review of the release 1.1 plan, and rows R24 and R25 from a reading of release 1.0.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -124,4 +125,34 @@ of the plan, and rows R16 to R23 from a reading of the landed repository, its ru
         counter capture had about a year between upsets, the           placed cells.
         FIFO read pointer 19 days and the bridge request 75
         days.
+   E1   adc_rst_n falls 100 ps after edge k in mid-traffic.  moderate  agc_valid takes the same      bench adc reset in
+        The valid bit clears at k+1, but a flop fed from it            reset term as the agc         mid-traffic, checked
+        still takes 1 at k+1, so agc_valid reads 1 for one             registers, so both fall on    at k+1 to k+3; sign-
+        more cycle while agc_* may already read 0.                     the same edge, k+3, which     off equiv of the ECO
+                                                                       interface.rst states.         level
+   E2   The 1.0 final layout is filled, so no free site lies moderate  The ECO stage clears fill and ECO stage report;
+        beside the agc output flops for the new cells.                 decap only in a three-row     frozen check of
+                                                                       window beside the agc flops,  rancagua_adc_eco1
+                                                                       places the new cells there
+                                                                       and fills again.
+   E3   The new flop joins a chain between N1 and N2. The    moderate  The new flop is clocked from  sign-off hold at FF in
+        hold buffer that served N1 to N2 now drives the new            N2's leaf, and the stage      shift and func on
+        flop, so new Q to N2 SI is a bare wire, with about             repairs hold on the three new rancagua_adc_eco1
+        -16 ps of shift hold at FF on another leaf.                    timing ends only, with a
+                                                                       buffer of the kind the flow
+                                                                       used.
+   E4   The ECO's own checks left out the floorplan and scan minor     The targets script runs on    check-floorplan on the
+        targets, which check what the ECO changes, and the             the ECO layout with the new   ECO layout in make
+        level's name seemed to rename the block.                       pin and one chain one flop    signoff and CI; lock
+                                                                       longer; only the level and    check
+                                                                       its configuration carry the
+                                                                       new name.
+   R24  The idle run measured from reset, before the first   moderate  A second idle run follows a   idle-ratio check on
+        start, with nothing loaded, not the receiver between           workload burst with both      both levels
+        bursts.                                                        domains stopped and the
+                                                                       tables loaded; the check
+                                                                       judges the higher figure.
+   R25  Only branch main lands, so the tag of release 1.0 is minor     The README names each release README
+        not in the landed history.                                     by its commit in a release
+                                                                       table.
    ==== ==================================================== ========= ============================= ======================

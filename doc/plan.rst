@@ -393,7 +393,8 @@ Power
 -----
 
 The idle figure (both fast clocks running, both domains stopped) must stay below 15% of the standard-cell power
-of the sustained workload. Idle, only the ungated branches toggle: reset synchronizers, run control, the
+of the sustained workload. We measure idle twice, from reset with nothing loaded and between two bursts (tables
+loaded, ADAPT and STATS_ENABLE as the burst left them), and judge the higher figure. Idle, only the ungated branches toggle: reset synchronizers, run control, the
 crossing endpoints and synchronizers, the adc registers and the stream port, a few hundred flops against the
 tens of thousands behind the root gates. The memories' own power is not standard-cell power. For the grid the
 limits file holds 3 mW for each memory (the table memories' figure, since both kinds are one master), and M9
@@ -405,3 +406,37 @@ Test
 Every flop is a scan flop except the reset synchronizers' asynchronous flops, the clock controllers' state and
 the memories. Sixteen chains each stay inside one clock domain, with the falling-edge flops first in a chain.
 Scan flops are swapped in by script after the floorplan and stitched by location after global placement.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``agc_valid``, which tells the gain control whether ``agc_i`` and ``agc_q`` carry a valid
+average. Its flop (``agc_valid_out``) sits at the stage of the agc output registers and takes the same reset and
+the two pairs' valid bits, so it falls on the same edge as the averages are zeroed. The change is an ECO on the
+routed layout of release 1.0, which stays buildable as it is: the RTL, model and bench changes are patches in
+``eco/`` that make applies to a copy, and the level ``rancagua_adc_eco1`` (top module still ``rancagua_adc``) is
+signed off with the block's limits and a ``[frozen]`` table against the 1.0 layout.
+
+The ECO stage (``flow/agc_valid_eco.tcl``) works on the 1.0 final database in this order:
+
+#. The port goes on a free M4 track among the agc pins, the one nearest the agc output flops, at least four
+   tracks from every other pin of the west edge. No pin moves.
+#. The new register's fan-in and fan-out are copied from the patched synthesis. Registers keep their names,
+   and the copied gates and nets take the prefix ``eco1_``. The flop becomes its SLVT scan twin, and the port
+   gets the buffer kind of the other agc pins.
+#. The flop joins the scan chain between two agc output flops that share a clock leaf, N1 and N2, the pair
+   nearest the pin. It takes N2's clock leaf, so the new link to N2 sees no added skew, and one chain grows by
+   one flop with no scan port changed.
+#. Fill and decap leave a window of three rows beside N2, grown until it frees 1.5 times the new cells'
+   width. The new cells are legalized into it with every other cell locked, and fill goes back afterwards.
+#. Hold is repaired only at the three new timing ends (the flop's D and SI, and N2's SI), then the changed nets
+   lose their wires and are routed again incrementally.
+
+Budget. The agc output flops see the clock about 267 ps after the pin at SS, so with about 65 ps of clock to
+output and 42 ps of port buffer the new output needs 1.05 x 374 = 393 ps of the 433 ps left by the 375 ps
+budget and 25 ps of uncertainty. That leaves about 40 ps for the wire from flop to pin, so the flop and its port
+buffer go into the window next to the pin.
+
+The goals of the level follow from the change: at most nine cells added (the flop, four gates of its cone, the
+port buffer and one hold buffer for each of the three new timing ends), none moved or removed, and at most 15
+nets rerouted (the six existing nets that gain or lose a pin, the port's net, and at most eight new nets).
