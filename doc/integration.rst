@@ -191,6 +191,28 @@ The falling-edge flops stand first in each adc chain, so a chain of 813 flops gi
 ``scan_clk`` cycles. The reset synchronizers' asynchronous flops, the clock controllers' state and the
 memories are not scanned.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one output, ``agc_valid``, by an ECO on the routed layout of release 1.0. Nothing else at the
+boundary changes: the outline, every other pin, the grid, the clock tree and the placement of every 1.0 cell
+are those of release 1.0 (the sign-off's frozen check of ``rancagua_adc_eco1``). ``make handoff-eco1`` writes
+the views of 1.1 into ``build/handoff-eco1/`` with the same names and read-backs as 1.0's, and checks the new
+pin and arc in each of them. Figures are from run 09.
+
+========================= ==========================================================================================
+Item                      Release 1.1
+========================= ==========================================================================================
+Pin                       ``agc_valid``, output, west edge, M4, y = 83.052 um, between ``agc_q[15]`` and
+                          ``agc_q[14]`` (0.19 um and 0.34 um away); no other pin moved
+Function                  1 when ``agc_i`` and ``agc_q`` carry a valid average, launched with them (``interface.rst``)
+Budget                    out 0 ps min, 375 ps max from the adc_clk pin, as ``agc_*``
+Slack at the pin          setup +67.4 ps at SS and +205.5 ps at FF, hold +185.4 ps at FF (func and capture)
+Liberty arc               adc_clk rising to ``agc_valid``: 303 ps to 324 ps at SS and 193 ps to 205 ps at FF over
+                          the tables, inside the range of the other ``agc_*`` arcs
+Scan                      chain 6 (adc_clk) is one flop longer, 814 flops; no scan port changed
+========================= ==========================================================================================
+
 What was not checked
 --------------------
 

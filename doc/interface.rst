@@ -309,7 +309,7 @@ Reset alone       Effect
 When ``adc_rst_n`` falls between adc_clk edges k and k+1, the logic sees its reset from edge k+3 on. The
 values launched on edges k+1 and k+2 still follow the sample path, and from edge k+3 on ``agc_i`` and ``agc_q``
 read 0 (and, in release 1.1, ``agc_valid`` reads 0 on the same edge). A fall less than the setup time of the
-synchronizer's second flop before edge k+1 may or may not count that edge, and the edge is then one later.
+first retiming flop before edge k+1 may or may not count that edge, and the edge is then one later.
 ``dsp_rst_n`` and ``axi_rst_n`` alone leave ``agc_*`` as they were.
 
 Minimum reset lengths are given in ``plan.rst`` together with their derivation.
