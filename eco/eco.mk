@@ -54,13 +54,16 @@ $(ECO_CONE): $(ECO_SYNTH_NETLIST) scripts/eco_cone.py
 	  $(addprefix --lef ,$(filter-out %/asap7_tech_1x_201209.lef,$(LAYOUT_LEFS))) -o $@
 
 # ECO stage on the final database of release 1.0
+# The start is named in full, so that a make call for the ECO level's own layout directory
+# (RESULT_DIR=build/rancagua_adc_eco1) never takes the ECO's result for its start
 ECO_RESULT_DIR := build/$(ECO_LEVEL)
-ECO_START := $(RESULT_DIR)/9_final.odb
+ECO_BASE_DIR := build/$(DESIGN)
+ECO_START := $(ECO_BASE_DIR)/9_final.odb
 ECO_STAMP := $(ECO_RESULT_DIR)/stamps/agc_valid_eco.md5
 
 $(ECO_STAMP): FORCE $(ECO_START) $(ECO_CONE)
 	@mkdir -p $(dir $@)
-	@{ md5sum flow/agc_valid_eco.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_CONE) $(RESULT_DIR)/reports/scan_chains.rpt; \
+	@{ md5sum flow/agc_valid_eco.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_CONE) $(ECO_BASE_DIR)/reports/scan_chains.rpt; \
 	  echo "$(PNR_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -74,11 +77,11 @@ $(ECO_RESULT_DIR)/9_final.odb: $(ECO_STAMP)
 	@cat $(ECO_RESULT_DIR)/logs/agc_valid_eco.time
 	@grep -v -e "^removed" -e "^added" $(ECO_RESULT_DIR)/reports/agc_valid_eco.rpt
 
-$(ECO_RESULT_DIR)/$(DESIGN).gds: $(ECO_RESULT_DIR)/9_final.odb $(RESULT_DIR)/klayout.lyt
+$(ECO_RESULT_DIR)/$(DESIGN).gds: $(ECO_RESULT_DIR)/9_final.odb $(ECO_BASE_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' $(GDS_MERGE) -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(ECO_RESULT_DIR)/9_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file= -rd tech_file=$(RESULT_DIR)/klayout.lyt -rd layer_map= \
+	  -rd seal_file= -rd tech_file=$(ECO_BASE_DIR)/klayout.lyt -rd layer_map= \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_RESULT_DIR)/logs/gds.log 2>&1
 
 .PHONY: eco-synth eco-layout eco-gds
@@ -90,5 +93,5 @@ eco-gds: $(ECO_RESULT_DIR)/$(DESIGN).gds
 # judged against the layout of release 1.0
 ECO_CHECK_VARIABLES := RESULT_DIR=$(ECO_RESULT_DIR) CHECK_DIR=build/checks-eco1 \
   CHECK_SOURCE_DIR=$(ECO_SOURCE_DIR) CHECK_BENCH_DIR=$(ECO_SOURCE_DIR)/tb CHECK_DEFINES=AGC_VALID \
-  CHECK_BASE_DIR=$(RESULT_DIR) CHECK_NEW_PORTS=agc_valid CHECK_NEW_FLOPS=agc_valid_out \
+  CHECK_BASE_DIR=$(ECO_BASE_DIR) CHECK_NEW_PORTS=agc_valid CHECK_NEW_FLOPS=agc_valid_out \
   METASTABILITY_SIGNOFF=build/signoff/$(ECO_LEVEL)/timing/func/SS/sta.tsv
