@@ -17,7 +17,9 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 06   SIGNOFF PASS              6851998  +21.0      0       +8.6       0         0     10,603
 07   SIGNOFF PASS              3de0247  +23.4      0       +9.3       0         0     10,638
 08   release 1.0, clean clone  6777898  +23.4      0       +9.3       0         0     10,638
+09   release 1.1 ECO, SIGNOFF  ae4e2aa  +23.4      0       +9.4       0         0     10,639
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
-Run 05 failed only the record check, on the figures that its changes were meant to move.
+Run 05 failed only the record check, on the figures that its changes were meant to move. Run 09 is the ECO
+level ``rancagua_adc_eco1``; its area adds the seven new cells to release 1.0's.

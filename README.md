@@ -10,41 +10,64 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 ![layout](runs/layout.png)
 
+## Releases
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | `6777898` | 08, clean clone | SIGNOFF PASS, also with `--release`; own checks pass | First release |
+| 1.1 | `ae4e2aa` | 09, working tree | SIGNOFF PASS (30 checks); own checks pass; `--release` SIGNOFF PASS | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
+
+Each release is named by its commit on main. Release 1.0 also carries the tag `v1.0`, but nothing depends on
+it. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
+is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
+`flow/agc_valid_eco.tcl` on the 1.0 final database; its configuration is `signoff/rancagua_adc_eco1.toml`.
+
 ## Targets and results
 
-Every figure below comes from run 08, the release run of 1.0: a fresh clone of commit `6777898` (tag `v1.0`)
-taken through `make signoff` (synthesis to GDS, the sign-off command, the own checks and the clock report),
-then `signoff run --release` and `make handoff` ([runs/08_release_1_0.rst](runs/08_release_1_0.rst)). Both
-sign-off runs gave SIGNOFF PASS. Runs are listed in [runs/runs.rst](runs/runs.rst).
+Release 1.0 figures come from run 08, a fresh clone of commit `6777898` taken through `make signoff`, then
+`signoff run --release` and `make handoff` ([runs/08_release_1_0.rst](runs/08_release_1_0.rst)). Release 1.1
+figures come from run 09 at commit `ae4e2aa` ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)).
+Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | Measured |
-|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 |
-| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) |
-| Throughput | 8 adc_clk cycles per output | 8 |
-| agc latency | 12 cycles | 9 |
-| Idle standard-cell power | 15% of the workload | 7.28% (2.57 mW against 35.30 mW) |
-| SLVT share | 35% of cells | 10.28% |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
-| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS |
-| Coverage | 90% lines and branches | 96.7% and 95.7% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 09, `ae4e2aa`) |
+|---|---|---|---|
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) |
+| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid +67.4 ps at SS, +205.5 ps at FF |
+| Throughput | 8 adc_clk cycles per output | 8 | 8 |
+| agc latency | 12 cycles | 9 | 9, agc_valid with it |
+| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, working-tree run at `ae4e2aa`) | 7.28% (from reset; 7.19% between bursts) |
+| SLVT share | 35% of cells | 10.28% | 10.28% |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, RTL and final netlist |
+| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks |
 
 ## Status
 
-Closed: every check of the sign-off command, with and without the release bars, and every own check, on the
-layout of run 08. Power is taken over the sustained part of the workload, the crossing bounds name their own registers,
-the clock targets are measured on the routed layout, and every synchronizer stage is an SLVT flop.
+Closed for release 1.0: every check of the sign-off command, with and without the release bars, and every own
+check, on the layout of run 08 from a clean checkout. The bench has since gained the idle run between bursts;
+a whole sign-off run of 1.0 in the working tree at `ae4e2aa` passed every check but the record check, which
+lacked that run's two new figures until they were recorded.
+
+Release 1.1 (run 09, working tree): SIGNOFF PASS, but not yet signed off in the full sense, which asks for
+`make signoff` from a clean checkout of one commit at both levels (next run). One whole run of the sign-off command gave SIGNOFF PASS with 30 checks (the frozen check against 1.0's final DEF, equivalence with the patched synthesis, the ECO goals and the record among them), and so did a second one with `--release`. Every own check passed on the ECO layout, the floorplan and scan targets included, and `make handoff-eco1` wrote and read back every view with the new pin and arc. CI passed from a fresh clone of `bf0ca9f` with an empty HOME: 6 passed, 0 failed, 923 s.
 
 Open and known limits:
+- Release 1.1 was built and signed off in the working tree, not yet by `make signoff` from a clean checkout of
+  one commit (the ECO stage itself was run twice and gave the same DEF and netlist). Release 1.0's `--release`
+  run is that of run 08.
+- The bench's capture run fails in the four-state simulator (agc_* and m_axis_tdata unknown after a capture,
+  before the next reset) on 1.0 and 1.1 alike. The sign-off runs the bench in Verilator, where it passes.
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
   RUNNING edge, which the register port cannot produce, so no test at the ports can catch it.
 - The memories have a typical-only timing view and invented power tables, so their paths, the power (76.8 mW
@@ -53,14 +76,6 @@ Open and known limits:
 - The memories have no layout in the kit, so DRC and LVS see only their pins, and DRC samples 45 of the die's
   221 windows per draw (five draws in run 05, none with a marker outside the stock rules).
 - The LEF abstract has not been used to route a top.
-
-## Release 1.0
-
-Release 1.0 is tag `v1.0` on commit `6777898`. From a clean checkout of that commit, `make signoff` and
-`signoff run signoff/rancagua_adc.toml --release` both gave SIGNOFF PASS, and `make handoff` wrote and read back
-the GDS, LEF abstract, Liberty models at SS and FF, both netlists, SPEF at both corners and the stand-alone SDC
-of each mode (run 08). Commits after the tag add the run's record and excerpts only. The views, their limits
-and the test protocol are described in [doc/integration.rst](doc/integration.rst).
 
 ## RTL freeze
 
@@ -78,7 +93,8 @@ need a reason from a report, a review or a failing test, and a run record that g
 | `constraints/` | SDC for func, shift and capture, the crossings, and the flow's and synthesis's own SDC |
 | `flow/` | One Tcl script per layout stage |
 | `scripts/` | The project's own checks, the layout picture and the metastability characterization |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `signoff/` | Sign-off configuration of both levels, locked limits, open items |
+| `eco/` | Release 1.1: RTL, model and bench patches, the level's design file and make rules |
 | `doc/` | Specification (`interface.rst`), plan, review, integration notes |
 | `runs/` | Run table and records, layout picture |
 | `tools/` | Everything that names a particular synthesis, layout, simulation or equivalence tool |
@@ -95,13 +111,14 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, lock, design and bench checks, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, and the early sign-off. CI runs it from `.ci/run`. |
+| `make ci` | The test command: model check, lock, design and bench checks, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the ECO and its floorplan and scan targets. CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
 | `make own-checks` | Scan shift, capture, four-state, idle ratio, SLVT share and metastability checks on the final layout |
-| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock report |
+| `make signoff` | Both levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, then for each level the sign-off command, the project's own checks and the clock report |
+| `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC into `build/handoff/`, each read back |
+| `make handoff`, `make handoff-eco1` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-eco1/`, each read back |
 | `make picture` | The layout picture above, from the final database |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
