@@ -17,14 +17,13 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 | 1.0 | `6777898` | 08, clean clone | SIGNOFF PASS, also with `--release`; own checks pass | First release |
 | 1.1 | `ae4e2aa` | 09, working tree | SIGNOFF PASS (30 checks); own checks pass; `--release` SIGNOFF PASS | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
 
-Each release is named by its commit on main. Release 1.0 also carries the tag `v1.0`, but nothing depends on
-it. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
+Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
 `flow/agc_valid_eco.tcl` on the 1.0 final database; its configuration is `signoff/rancagua_adc_eco1.toml`.
 
 ## Targets and results
 
-Release 1.0 figures come from run 08, a fresh clone of commit `6777898` taken through `make signoff`, then
+Release 1.0 figures come from run 08, a fresh clone of commit `6777898` (then tagged `v1.0` outside main's history) taken through `make signoff`, then
 `signoff run --release` and `make handoff` ([runs/08_release_1_0.rst](runs/08_release_1_0.rst)). Release 1.1
 figures come from run 09 at commit `ae4e2aa` ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)).
 Runs are listed in [runs/runs.rst](runs/runs.rst).
