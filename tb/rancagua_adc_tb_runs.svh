@@ -1431,7 +1431,9 @@
   task automatic run_capture();
     bit functional_shift;
     use_codes('{24, 25, 27, 24, 26, 25}, 1);
-    load_safe_tables(20, 32);
+    // every entry: a shift and a capture read entries that the codes never reach, and an entry
+    // never written is unknown in a four-state simulator, where it would reach agc_* and the stream
+    load_safe_tables(0, 127);
     set_dsp_run(1);
     begin_stream(0, 0);
     start_adc(0, 0);
