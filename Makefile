@@ -132,8 +132,11 @@ ci:
 ci-model:
 	OMP_NUM_THREADS=$(TOOL_THREADS) OPENBLAS_NUM_THREADS=$(TOOL_THREADS) python3 model/halfband_design.py --check
 
+# The sign-off's function checks, then the bench once more with four states
 ci-function:
-	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_SIGNOFF_DIR)/function
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_SIGNOFF_DIR)/function; \
+	  status=$$?; $(MAKE) --no-print-directory check-bench-four-state; four_state=$$?; \
+	  test $$status -eq 0 -a $$four_state -eq 0
 
 # Through global placement and the scan stitch
 ci-flow: check-placed check-floorplan
@@ -144,13 +147,14 @@ $(STITCHED_NETLIST): $(RESULT_DIR)/5_stitch.odb flow/write_netlist.tcl
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/write_netlist.tcl > $(LOG_DIR)/write_netlist.log 2>&1 || (tail -20 $(LOG_DIR)/write_netlist.log; false)
 
-# Release 1.1: the level's lock, design and bench checks, then the ECO on the 1.0 layout and
-# its floorplan and scan targets
+# Release 1.1: the level's lock, design and bench checks, its bench with four states, then the
+# ECO on the 1.0 layout and its floorplan and scan targets
 ci-eco1: eco-sources
 	signoff run signoff/$(ECO_LEVEL).toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_SIGNOFF_DIR)/eco1; \
-	  status=$$?; $(MAKE) --no-print-directory eco-layout && \
+	  status=$$?; $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) check-bench-four-state; four_state=$$?; \
+	  $(MAKE) --no-print-directory eco-layout && \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) check-floorplan; layout=$$?; \
-	  test $$status -eq 0 -a $$layout -eq 0
+	  test $$status -eq 0 -a $$four_state -eq 0 -a $$layout -eq 0
 
 # The stage writes its DEF beside the database, and the early run takes the DEF
 ci-early: $(RESULT_DIR)/5_stitch.odb

@@ -9,6 +9,7 @@ CHECK_SOURCE_DIR ?=
 CHECK_RTL ?= $(if $(CHECK_SOURCE_DIR),$(addprefix $(CHECK_SOURCE_DIR)/,$(RTL_SOURCES)),$(RTL_SOURCES))
 CHECK_DEFINES ?=
 CHECK_BENCH_DIR ?= tb
+CHECK_DESIGN ?= design.json
 CHECK_SECONDS ?= 1800
 SLVT_LIMIT_PCT ?= 35
 IDLE_LIMIT_PCT ?= 15
@@ -25,7 +26,7 @@ CHECK_SIM_DEFINES = $(foreach define,$(CHECK_DEFINES),$(CHECK_SIM_DEFINE) $(defi
 # checks its patched sources (CHECK_SOURCE_DIR) with the bench defines of its new ports, as in
 #   make own-checks check-floorplan check-placed clock-report RESULT_DIR=build/rancagua_adc_eco1
 #     CHECK_DIR=build/checks-eco1 CHECK_SOURCE_DIR=build/eco/src CHECK_BENCH_DIR=build/eco/src/tb
-#     CHECK_DEFINES=AGC_VALID CHECK_BASE_DIR=build/rancagua_adc CHECK_NEW_PORTS=agc_valid
+#     CHECK_DESIGN=eco/design.json CHECK_DEFINES=AGC_VALID CHECK_BASE_DIR=build/rancagua_adc CHECK_NEW_PORTS=agc_valid
 #     CHECK_NEW_FLOPS=agc_valid_out METASTABILITY_SIGNOFF=build/signoff/rancagua_adc_eco1/timing/func/SS/sta.tsv
 # The logs of the layout checks and the clock report go to CHECK_LOG_DIR and CLOCK_REPORT_DIR, by
 # default the level's own layout directory.
@@ -58,10 +59,11 @@ $(CHECK_DIR)/cells/%.v: $(CHECK_NETLIST) scripts/liberty_models.py
 	@mkdir -p $(dir $@)
 	@python3 scripts/liberty_models.py $(TYPICAL_LIBS) --netlist $(CHECK_NETLIST) --start $* -o $@
 
-.PHONY: own-checks check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio check-slvt-share \
-  metastability
+.PHONY: own-checks check-scan-shift check-capture check-capture-netlist check-fourstate check-bench-four-state \
+  check-idle-ratio check-slvt-share metastability
 
-own-checks: check-slvt-share check-scan-shift check-capture check-capture-netlist check-fourstate check-idle-ratio metastability
+own-checks: check-slvt-share check-scan-shift check-capture check-capture-netlist check-fourstate check-bench-four-state \
+  check-idle-ratio metastability
 
 # Scan shift through every chain of the final netlist
 SCAN_DIR := $(CHECK_DIR)/scan_shift
@@ -101,6 +103,18 @@ check-fourstate: $(CELLS_RTL)
 	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CHECK_SIM_DEFINES) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
 	  scripts/fourstate/fourstate_tb.sv $(CHECK_SIM_TOP) fourstate_tb > $(FOURSTATE_DIR)/rtl.log 2>&1; \
 	  $(VERDICT) $(FOURSTATE_DIR)/rtl.log fourstate $$?
+
+# Every run of the level's bench with four states, RTL with the bench's memory model
+# The sign-off runs the bench with two states, where the bench's checks for unknown outputs cannot fire.
+BENCH_FOUR_STATE_DIR := $(CHECK_DIR)/bench_four_state
+
+check-bench-four-state: $(CELLS_RTL)
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@timeout $(CHECK_SECONDS) python3 scripts/bench_four_state.py --design $(CHECK_DESIGN) \
+	  --out $(BENCH_FOUR_STATE_DIR) -- $(CHECK_SIM) $(CHECK_SIM_INCLUDE) $(CHECK_BENCH_DIR) $(CELLS_RTL) $(CHECK_RTL) \
+	  $(IDLE_MEMORY_MODEL) $(BENCH_SOURCES) $(CHECK_SIM_TOP) rancagua_adc_tb $(CHECK_SIM_SEED) \
+	  > $(BENCH_FOUR_STATE_DIR)/check.log 2>&1; \
+	  $(VERDICT) $(BENCH_FOUR_STATE_DIR)/check.log bench-four-state $$?
 
 # Idle against workload standard-cell power, final netlist with parasitics
 IDLE_DIR := $(CHECK_DIR)/idle_ratio
