@@ -420,6 +420,10 @@ write_verilog -remove_cells [list {*}$fill_cells $tap_master] $result_dir/$desig
 write_sdc $result_dir/$design_name.sdc
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result_dir/$design_name.spef
+# Timing reads the estimate until the extracted parasitics are loaded into each corner
+foreach corner $corners {
+  read_spef -corner $corner $result_dir/$design_name.spef
+}
 
 foreach iterm [list [$flop findITerm D] [$flop findITerm SI] [$successor findITerm SI]] {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
