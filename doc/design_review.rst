@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by reading concrete cases through it. Each fault that could be
 shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
 of the plan, and rows R16 to R23 from a reading of the landed repository, its runs and the characterization of the placed cells.
-Rows E1 to E4 come from the review of the release 1.1 plan, and rows R24 and R25 from a reading of release 1.0.
+Rows E1 to E4 come from the review of the release 1.1 plan, rows R24 and R25 from a reading of release 1.0, and
+row R26 from the bench's capture run in the four-state simulator.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -155,4 +156,9 @@ Rows E1 to E4 come from the review of the release 1.1 plan, and rows R24 and R25
    R25  Only branch main lands, so the tag of release 1.0 is minor     The README names each release README
         not in the landed history.                                     by its commit in a release
                                                                        table.
+   R26  The bench's capture run loaded table entries 20 to   minor     The capture run loads every   bench-four-state check
+        32 only. A shift and a capture read others, which              entry first, and every run of on both levels, in
+        are unknown in a four-state simulator and reached              the bench also runs with four make signoff and CI
+        agc_* and the stream; the sign-off's two-state run             states as an own check.
+        cannot see an unknown bit.
    ==== ==================================================== ========= ============================= ======================
