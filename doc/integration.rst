@@ -198,7 +198,8 @@ Release 1.1 adds one output, ``agc_valid``, by an ECO on the routed layout of re
 boundary changes: the outline, every other pin, the grid, the clock tree and the placement of every 1.0 cell
 are those of release 1.0 (the sign-off's frozen check of ``rancagua_adc_eco1``). ``make handoff-eco1`` writes
 the views of 1.1 into ``build/handoff-eco1/`` with the same names and read-backs as 1.0's, and checks the new
-pin and arc in each of them. Figures are from run 09.
+pin and arc in each of them. Figures are from run 09 and were repeated by run 10 from a clean checkout of
+``6e62afa``.
 
 ========================= ==========================================================================================
 Item                      Release 1.1

@@ -15,9 +15,9 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | `6777898` | 08, clean clone | SIGNOFF PASS, also with `--release`; own checks pass | First release |
-| 1.1 | `ae4e2aa` | 09, working tree | SIGNOFF PASS (30 checks); own checks pass; `--release` SIGNOFF PASS | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
+| 1.1 | `6e62afa` | 10, clean clone | SIGNOFF PASS at both levels (29 and 30 checks), also with `--release`; own checks pass on both layouts | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
 
-Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
+Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
 `flow/agc_valid_eco.tcl` on the 1.0 final database; its configuration is `signoff/rancagua_adc_eco1.toml`.
 
@@ -25,10 +25,13 @@ is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis
 
 Release 1.0 figures come from run 08, a fresh clone of commit `6777898` (then tagged `v1.0` outside main's history) taken through `make signoff`, then
 `signoff run --release` and `make handoff` ([runs/08_release_1_0.rst](runs/08_release_1_0.rst)). Release 1.1
-figures come from run 09 at commit `ae4e2aa` ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)).
+figures come from run 10, a fresh clone of commit `6e62afa` taken through `make signoff` at both levels, then
+`signoff run --release` on both configurations, `make handoff` and `make handoff-eco1`
+([runs/10_release_1_1_clean.rst](runs/10_release_1_1_clean.rst)); how the ECO was built and its goals derived is
+in run 09 ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)).
 Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 09, `ae4e2aa`) |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) |
 |---|---|---|---|
 | Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path |
 | Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst |
@@ -37,36 +40,34 @@ Runs are listed in [runs/runs.rst](runs/runs.rst).
 | ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted |
 | Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst |
 | Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid +67.4 ps at SS, +205.5 ps at FF |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF |
 | Throughput | 8 adc_clk cycles per output | 8 | 8 |
 | agc latency | 12 cycles | 9 | 9, agc_valid with it |
-| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, working-tree run at `ae4e2aa`) | 7.28% (from reset; 7.19% between bursts) |
+| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) |
 | SLVT share | 35% of cells | 10.28% | 10.28% |
 | Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, RTL and final netlist |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
 | Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer |
 | Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS |
 | Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` |
 
 ## Status
 
 Closed for release 1.0: every check of the sign-off command, with and without the release bars, and every own
-check, on the layout of run 08 from a clean checkout. The bench has since gained the idle run between bursts;
-a whole sign-off run of 1.0 in the working tree at `ae4e2aa` passed every check but the record check, which
-lacked that run's two new figures until they were recorded.
+check, on the layout of run 08 from a clean checkout; run 10 repeated it at `6e62afa` with the same final DEF.
 
-Release 1.1 (run 09, working tree): SIGNOFF PASS, but not yet signed off in the full sense, which asks for
-`make signoff` from a clean checkout of one commit at both levels (next run). One whole run of the sign-off command gave SIGNOFF PASS with 30 checks (the frozen check against 1.0's final DEF, equivalence with the patched synthesis, the ECO goals and the record among them), and so did a second one with `--release`. Every own check passed on the ECO layout, the floorplan and scan targets included, and `make handoff-eco1` wrote and read back every view with the new pin and arc. CI passed from a fresh clone of `bf0ca9f` with an empty HOME: 6 passed, 0 failed, 923 s.
+Closed for release 1.1 (run 10): from a fresh clone of `6e62afa` with an empty `build/`, `make signoff` gave
+SIGNOFF PASS for `rancagua_adc` (29 checks) and for `rancagua_adc_eco1` (30 checks: the frozen check against
+1.0's final DEF, equivalence with the patched synthesis, the ECO goals and the record among them), every own
+check passed on both layouts (the floorplan and scan targets of the ECO level and the bench in four states
+included), `signoff run --release` gave SIGNOFF PASS on both configurations, and `make handoff` and `make
+handoff-eco1` wrote and read back every view, the new pin and arc included. CI passed from a fresh clone of
+`6e62afa` with an empty HOME: 6 passed, 0 failed, 645 s. There is no open item in `signoff/pending`.
 
 Open and known limits:
-- Release 1.1 was built and signed off in the working tree, not yet by `make signoff` from a clean checkout of
-  one commit (the ECO stage itself was run twice and gave the same DEF and netlist). Release 1.0's `--release`
-  run is that of run 08.
-- The bench's capture run fails in the four-state simulator (agc_* and m_axis_tdata unknown after a capture,
-  before the next reset) on 1.0 and 1.1 alike. The sign-off runs the bench in Verilator, where it passes.
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
   RUNNING edge, which the register port cannot produce, so no test at the ports can catch it.
 - The memories have a typical-only timing view and invented power tables, so their paths, the power (76.8 mW
@@ -75,6 +76,8 @@ Open and known limits:
 - The memories have no layout in the kit, so DRC and LVS see only their pins, and DRC samples 45 of the die's
   221 windows per draw (five draws in run 05, none with a marker outside the stock rules).
 - The LEF abstract has not been used to route a top.
+- Make warns of an overridden recipe for the ECO level's final database and GDS, whose rules in `eco/eco.mk`
+  replace the generic ones; the build is not affected.
 
 ## RTL freeze
 
@@ -110,10 +113,10 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, lock, design and bench checks, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the ECO and its floorplan and scan targets. CI runs it from `.ci/run`. |
+| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets. CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
-| `make own-checks` | Scan shift, capture, four-state, idle ratio, SLVT share and metastability checks on the final layout |
+| `make own-checks` | Scan shift, capture, four-state start, every bench run with four states, idle ratio, SLVT share and metastability checks on the final layout |
 | `make signoff` | Both levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, then for each level the sign-off command, the project's own checks and the clock report |
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database |
