@@ -1,7 +1,19 @@
 # Clocks and port environment shared by every mode (times in ps, loads in fF)
 
+# adc_clk period in ps: 833.3 for the 1.2 GHz releases. The 1.4 GHz grade gives ADC_CLK_PERIOD
+# as a variable of its sign-off modes, or in the environment of synthesis and layout.
+if {[info exists ::ADC_CLK_PERIOD]} {
+    set adc_clk_period $::ADC_CLK_PERIOD
+} elseif {[info exists ::env(ADC_CLK_PERIOD)]} {
+    set adc_clk_period $::env(ADC_CLK_PERIOD)
+} else {
+    set adc_clk_period 833.3
+}
+# Bounds of one adc_clk period (resets, crossings), in whole ps
+set adc_clk_bound [expr {int($adc_clk_period)}]
+
 # Clocks
-create_clock -name adc_clk -period 833.3 [get_ports adc_clk]
+create_clock -name adc_clk -period $adc_clk_period [get_ports adc_clk]
 create_clock -name dsp_clk -period 1000 [get_ports dsp_clk]
 create_clock -name axi_clk -period 2000 [get_ports axi_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

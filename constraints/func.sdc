@@ -14,7 +14,7 @@ source [file join $constraints_dir crossings.sdc]
 # Resets
 # Each reset is asynchronous and enters only its own reset synchronizer, which resolves the
 # release. The path from the port is bounded to one period of the synchronizer's clock.
-set_max_delay 833 -ignore_clock_latency -from [get_ports adc_rst_n]
+set_max_delay $adc_clk_bound -ignore_clock_latency -from [get_ports adc_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports dsp_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
 

@@ -18,11 +18,11 @@ source [file join $constraints_dir functional.sdc]
 # Only the synchronizer and qualified-data paths of crossings.sdc join these clocks, and each
 # gets one adc_clk period without a hold check.
 foreach {launch capture} [list adc_clk dsp_clk dsp_clk adc_clk $register_clock adc_clk adc_clk $register_clock] {
-    set_max_delay 833 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay $adc_clk_bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
 # Resets, each bounded to one period of its synchronizer's clock
-set_max_delay 833 -ignore_clock_latency -from [get_ports adc_rst_n]
+set_max_delay $adc_clk_bound -ignore_clock_latency -from [get_ports adc_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports dsp_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
