@@ -14,7 +14,7 @@ LOG_DIR := $(RESULT_DIR)/logs
 STAMP_DIR := $(RESULT_DIR)/stamps
 GDS_MERGE ?= klayout
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl $(wildcard flow/settings_*.tcl) flow/common.tcl tools/tools.mk $(wildcard constraints/*.sdc)
 
 # Content stamps
 # A stage runs again only when the content of one of its inputs changes. Each stamp
@@ -23,7 +23,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk $(wildcard const
 define content_stamp
 $(STAMP_DIR)/$(1).md5: FORCE $(3)
 	@mkdir -p $(STAMP_DIR)
-	@{ md5sum $(2); echo "$(NETLIST) $(FLOW_SDC) $(PNR_THREADS)"; } > $$@.new
+	@{ md5sum $(2); echo "$(NETLIST) $(FLOW_SDC) $(PNR_THREADS) $(ADC_CLK_PERIOD) $(FLOW_GRADE)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -38,7 +38,7 @@ $(RESULT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).md5
 	@cat $(LOG_DIR)/$(1).time
 endef
 
-$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(FLOORPLAN_START)))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(RESULT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(RESULT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(RESULT_DIR)/3_scan.odb))
@@ -198,3 +198,4 @@ picture: $(RESULT_DIR)/9_final.odb
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include grade_1g4/grade.mk

@@ -46,20 +46,29 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set m $core_margin
-set a $aspect_ratio
-set die_width [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)*($a + 1) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
-set core_width  [expr {round(($die_width - 2*$m) / $site_width) * $site_width}]
-set core_height [expr {round(($a*$die_width - 2*$m) / $row_height) * $row_height}]
-set margin_x [expr {round($m / $site_width) * $site_width}]
-set margin_y [expr {round($m / $row_height) * $row_height}]
-set die_width  [expr {$core_width + 2*$margin_x}]
-set die_height [expr {$core_height + 2*$margin_y}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
+if {$floorplan_start ne ""} {
+  # A grade keeps the outline and pins of the release it follows, read from that release's DEF
+  source $floorplan_start
+  lassign $start_die die_x0 die_y0 die_width die_height
+  lassign $start_core core_x0 core_y0 core_x1 core_y1
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+  set m $core_margin
+  set a $aspect_ratio
+  set die_width [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)*($a + 1) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
+  set core_width  [expr {round(($die_width - 2*$m) / $site_width) * $site_width}]
+  set core_height [expr {round(($a*$die_width - 2*$m) / $row_height) * $row_height}]
+  set margin_x [expr {round($m / $site_width) * $site_width}]
+  set margin_y [expr {round($m / $row_height) * $row_height}]
+  set die_width  [expr {$core_width + 2*$margin_x}]
+  set die_height [expr {$core_height + 2*$margin_y}]
+  set core_x0 $margin_x
+  set core_y0 $margin_y
+  set core_x1 [expr {$margin_x + $core_width}]
+  set core_y1 [expr {$margin_y + $core_height}]
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -158,43 +167,58 @@ proc spread_pins {ports edge from to} {
   }
 }
 
-# Converter and tap pins, west
-set mid_y [expr {($core_y0 + $core_y1) / 2}]
-set mid_low  [expr {$mid_y - $mid_group_height / 2}]
-set mid_high [expr {$mid_y + $mid_group_height / 2}]
-foreach lane $lanes {
-  set from [expr {max($band_bottom($lane), $core_y0) + $pin_edge_margin}]
-  set to   [expr {min($band_top_of($lane), $core_y1) - $pin_edge_margin}]
-  if {$from < $mid_high && $to > $mid_high} {
-    set from $mid_high
+if {$floorplan_start ne ""} {
+  set tech [[ord::get_db] getTech]
+  foreach pin $start_pins {
+    lassign $pin port layer x0 y0 x1 y1
+    set bterm [[block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "port $port of the start DEF is not in the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
   }
-  if {$to > $mid_low && $from < $mid_low} {
-    set to $mid_low
+  puts "floorplan: [llength $start_pins] pins from $floorplan_start"
+} else {
+  # Converter and tap pins, west
+  set mid_y [expr {($core_y0 + $core_y1) / 2}]
+  set mid_low  [expr {$mid_y - $mid_group_height / 2}]
+  set mid_high [expr {$mid_y + $mid_group_height / 2}]
+  foreach lane $lanes {
+    set from [expr {max($band_bottom($lane), $core_y0) + $pin_edge_margin}]
+    set to   [expr {min($band_top_of($lane), $core_y1) - $pin_edge_margin}]
+    if {$from < $mid_high && $to > $mid_high} {
+      set from $mid_high
+    }
+    if {$to > $mid_low && $from < $mid_low} {
+      set to $mid_low
+    }
+    spread_pins [ports_matching [list "cnv_count_${lane}*"]] west $from $to
   }
-  spread_pins [ports_matching [list "cnv_count_${lane}*"]] west $from $to
-}
-set west_upper [ports_matching {cnv_dither_a* agc_i*}]
-set west_lower [ports_matching {cnv_dither_b* agc_q*}]
-spread_pins [concat $west_upper adc_clk adc_rst_n [lreverse $west_lower]] west $mid_low $mid_high
+  set west_upper [ports_matching {cnv_dither_a* agc_i*}]
+  set west_lower [ports_matching {cnv_dither_b* agc_q*}]
+  spread_pins [concat $west_upper adc_clk adc_rst_n [lreverse $west_lower]] west $mid_low $mid_high
 
-# Stream, register port and their clocks, east
-set stream_ports [concat [ports_matching {m_axis_tdata*}] dsp_clk dsp_rst_n m_axis_tvalid m_axis_tready]
-set register_ports [ports_matching {s_axil_aw* s_axil_w* s_axil_b*}]
-lappend register_ports axi_clk axi_rst_n
-lappend register_ports {*}[ports_matching {s_axil_ar* s_axil_r*}]
-set east_split [expr {$core_y0 + 0.35 * $core_height}]
-spread_pins $stream_ports east [expr {$core_y0 + $pin_edge_margin}] $east_split
-spread_pins $register_ports east [expr {$east_split + $pin_edge_margin}] [expr {$core_y1 - $pin_edge_margin}]
+  # Stream, register port and their clocks, east
+  set stream_ports [concat [ports_matching {m_axis_tdata*}] dsp_clk dsp_rst_n m_axis_tvalid m_axis_tready]
+  set register_ports [ports_matching {s_axil_aw* s_axil_w* s_axil_b*}]
+  lappend register_ports axi_clk axi_rst_n
+  lappend register_ports {*}[ports_matching {s_axil_ar* s_axil_r*}]
+  set east_split [expr {$core_y0 + 0.35 * $core_height}]
+  spread_pins $stream_ports east [expr {$core_y0 + $pin_edge_margin}] $east_split
+  spread_pins $register_ports east [expr {$east_split + $pin_edge_margin}] [expr {$core_y1 - $pin_edge_margin}]
 
-# Test pins, south
-set scan_ports {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-  if {$chain == $scan_chain_count / 2 - 1} {
-    lappend scan_ports scan_clk scan_mode scan_en
+  # Test pins, south
+  set scan_ports {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    if {$chain == $scan_chain_count / 2 - 1} {
+      lappend scan_ports scan_clk scan_mode scan_en
+    }
   }
+  spread_pins $scan_ports south [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x1 - $pin_edge_margin}]
 }
-spread_pins $scan_ports south [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x1 - $pin_edge_margin}]
 
 # Every port must have a place above
 foreach bterm [[block] getBTerms] {

@@ -49,6 +49,12 @@ foreach {from to} [list $core_x0 [expr {$column_x0 - $macro_halo_x}] [expr {$col
   for {set index 0} {$index < $count} {incr index} {
     lappend pair_starts [expr {$from + ($index + 0.5) * $step - $pair_span / 2}]
   }
+  # A denser grid adds pairs between these, which stay where they are
+  for {set index 0} {$index < $count - 1} {incr index} {
+    for {set split 1} {$split < $strap_split} {incr split} {
+      lappend pair_starts [expr {$from + ($index + 0.5 + double($split) / $strap_split) * $step - $pair_span / 2}]
+    }
+  }
 }
 foreach start $pair_starts {
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing \

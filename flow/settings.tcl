@@ -48,6 +48,8 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
 # Floorplan
+# FLOORPLAN_START: outline and pins from an earlier layout (scripts/def_floorplan.py)
+set floorplan_start [setting FLOORPLAN_START ""]
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set aspect_ratio    1.3
@@ -69,6 +71,7 @@ set mid_group_height 22.0
 set rail_width   0.018
 set strap_width  0.64
 set strap_pitch  20.0
+set strap_split  1
 set strap_offset 5.0
 set ring_width   0.4
 set ring_spacing 0.2
@@ -124,3 +127,10 @@ foreach flavour {R L SL} {
   }
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Speed grades
+# A grade's own file changes the settings above for its layout (FLOW_GRADE=1g4: the 1.4 GHz grade).
+set flow_grade [setting FLOW_GRADE ""]
+if {$flow_grade ne ""} {
+  source flow/settings_$flow_grade.tcl
+}

@@ -1,0 +1,66 @@
+# Release 1.2: the 1.4 GHz speed grade of release 1.1
+#
+# rtl/, tb/ and model/ stay at release 1.0. The release 1.1 patches in eco/ and the grade's own RTL
+# patch are applied to a copy under build/, which the grade synthesizes at its own period and lays
+# out anew, in the outline and with the pins of release 1.1.
+
+GRADE_LEVEL := $(DESIGN)_1g4
+GRADE_PERIOD_PS := 714.2
+GRADE_DIR := build/grade_1g4
+GRADE_SOURCE_DIR := $(GRADE_DIR)/src
+GRADE_PATCHES := $(ECO_PATCHES) grade_1g4/rtl.patch
+GRADE_RTL := $(addprefix $(GRADE_SOURCE_DIR)/,$(RTL_SOURCES))
+GRADE_RESULT_DIR := build/$(GRADE_LEVEL)
+
+# Patched copy
+$(GRADE_DIR)/sources.md5: FORCE
+	@mkdir -p $(GRADE_DIR)
+	@md5sum $(ECO_COPIED) $(wildcard $(GRADE_PATCHES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_SOURCE_DIR)/applied.txt: $(GRADE_DIR)/sources.md5
+	@rm -rf $(GRADE_SOURCE_DIR)
+	@mkdir -p $(GRADE_SOURCE_DIR)
+	@cp --parents $(ECO_COPIED) $(GRADE_SOURCE_DIR)
+	@for patch in $(GRADE_PATCHES); do \
+	  test -f $$patch || { echo "grade: $$patch is missing"; exit 1; }; \
+	  patch -d $(GRADE_SOURCE_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
+	  echo $$patch >> $@.new; \
+	done
+	@mv $@.new $@
+	@echo "grade: applied $$(cat $@ | tr '\n' ' ')to a copy in $(GRADE_SOURCE_DIR)"
+
+.PHONY: grade-sources grade-synth grade-layout grade-gds
+grade-sources: $(GRADE_SOURCE_DIR)/applied.txt
+
+# Synthesis at the grade's period
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/rancagua_adc.v
+
+$(GRADE_SYNTH_DIR)/inputs.md5: FORCE $(GRADE_SOURCE_DIR)/applied.txt
+	@mkdir -p $(GRADE_SYNTH_DIR)
+	@{ md5sum tools/synth.tcl $(GRADE_RTL) $(CONSTRAINTS); echo "threads $(TOOL_THREADS) period $(GRADE_PERIOD_PS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.md5
+	export ADC_CLK_PERIOD=$(GRADE_PERIOD_PS); $(call synthesize_copy,$(GRADE_SOURCE_DIR),$(GRADE_SYNTH_DIR))
+
+grade-synth: $(GRADE_SYNTH_NETLIST)
+
+# Layout
+# The stages of release 1.0, run by a second make with the grade's netlist, period and settings
+GRADE_START_DEF := build/$(ECO_LEVEL)/9_final.def
+GRADE_FLOORPLAN := $(GRADE_DIR)/floorplan_start.tcl
+GRADE_LAYOUT_VARIABLES := RESULT_DIR=$(GRADE_RESULT_DIR) NETLIST=$(GRADE_SYNTH_NETLIST) \
+  ADC_CLK_PERIOD=$(GRADE_PERIOD_PS) FLOW_GRADE=1g4 FLOORPLAN_START=$(GRADE_FLOORPLAN)
+
+# Outline and pins of release 1.1
+$(GRADE_FLOORPLAN): $(ECO_RESULT_DIR)/9_final.odb scripts/def_floorplan.py
+	@mkdir -p $(dir $@)
+	python3 scripts/def_floorplan.py $(GRADE_START_DEF) -o $@
+
+grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
+	@$(MAKE) --no-print-directory $(GRADE_LAYOUT_VARIABLES) final
+
+grade-gds: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
+	@$(MAKE) --no-print-directory $(GRADE_LAYOUT_VARIABLES) gds
