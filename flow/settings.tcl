@@ -101,6 +101,9 @@ set reset_release_flops {
   {^u_[a-z]+_reset_sync\.hold_stage\\?\[}
 }
 set port_cell_region_width 8.0
+# Capture fence width (0: none) and the capture flops of a lane, %s for the lane
+set capture_fence_width 0
+set capture_flops {}
 
 # Placement
 set place_density 0.62
@@ -115,6 +118,15 @@ set insertion_limit   350
 set insertion_budget_func 270
 set skew_limit        80
 set fast_domains      {adc_clk dsp_clk}
+# Clock gates taken off the tree and clocked from the net ahead of it (empty: none)
+set direct_clock_gates {}
+# A port branch takes the registers of port_cell_ports and of port_branch_registers off the
+# tree of port_branch_root's output (empty: no branch)
+set port_branch_root  ""
+set port_branch_registers {}
+set port_branch_buffer BUFx16f_ASAP7_75t_SL
+set port_branch_leaf_buffer BUFx12f_ASAP7_75t_SL
+set port_branch_leaves 8
 
 # Routing and repair
 set hold_margin   10

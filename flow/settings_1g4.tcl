@@ -4,3 +4,24 @@
 # The grade draws more current through the same supply pins, so a second M9 pair stands
 # between each two pairs of release 1.1, which keep their places.
 set strap_split 2
+
+# Placement
+# The converter's capture flops and their input buffers are fenced at the counter pins of
+# their lane, so that the input path stays short.
+set capture_fence_width 4.0
+set capture_flops {^u_counter_capture_%s\.count_falling}
+
+# Clock tree
+# The capture and output flops take one short branch from the adc root gate: the outputs
+# need their clock about 80 ps ahead of the rest of the domain at 714.2 ps.
+set port_branch_root {u_adc_root_gate.u_icg}
+set port_branch_registers {{^u_counter_capture_[a-z]+\.count_falling}}
+set port_branch_buffer [setting PORT_BRANCH_BUFFER BUFx16f_ASAP7_75t_SL]
+if {$port_branch_buffer eq "none"} {
+  set port_branch_buffer ""
+}
+# The pulse and root gates of both fast domains hang straight on the net ahead of them
+set direct_clock_gates {
+  u_adc_clock_controller.u_pulse_gate.u_icg u_adc_root_gate.u_icg
+  u_dsp_clock_controller.u_pulse_gate.u_icg u_dsp_root_gate.u_icg
+}

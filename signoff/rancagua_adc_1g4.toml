@@ -110,3 +110,11 @@ modes = ["func", "capture"]
 from = ["*"]
 to = ["scan_out"]
 reason = "scan_out carries no functional data; the tester strobes it only while shifting on scan_clk, and in func and capture the last flop of each chain runs on its own domain's clock"
+
+# IR drop of the grade, derived in its run record: the chip grid's drop to the block's pins was
+# 0.64% at release 1.1's 111.8 mW and grows with the block's current, so the block keeps within
+# 3% - 0.64% x (power / 111.8 mW) on each rail
+[[goal]]
+figure = "ir_drop_margin_pct"
+value = "3.0 - 0.64 * power_mw / 111.8 - ir_drop_pct"
+min = 0
