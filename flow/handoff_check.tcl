@@ -19,6 +19,11 @@ if {$level eq ""} {
   puts "FAIL level: '$level' is not listed in flow/handoff_levels.tcl"
   exit 1
 }
+if {![dict exists $level_periods $level]} {
+  puts "FAIL level: no adc_clk period for '$level' in flow/handoff_levels.tcl"
+  exit 1
+}
+set level_period [dict get $level_periods $level]
 
 set failures 0
 proc verdict {name ok detail} {
@@ -128,6 +133,25 @@ proc added_lef_pin {master port expected} {
     append detail ", not beside $beside"
   }
   return [list [expr {$ok && $next_to_group}] $detail]
+}
+
+# adc_clk periods that the create_clock lines of a written SDC give
+proc written_periods {file} {
+  set channel [open $file]
+  set periods {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*create_clock\s} $line] && [regexp {\s-name\s+\{?adc_clk\}?\s} $line]
+        && [regexp {\s-period\s+(\S+)} $line -> period]} {
+      lappend periods $period
+    }
+  }
+  close $channel
+  return $periods
+}
+
+proc same_period {periods} {
+  expr {[llength $periods] > 0 && [llength [lsearch -all -inline -not -regexp $periods {^[0-9.]+$}]] == 0
+    && [tcl::mathfunc::max {*}[lmap period $periods { expr {abs($period - $::level_period)} }]] < 1e-3}
 }
 
 # Lines of a written SDC that end on a single port
@@ -350,6 +374,10 @@ switch -- $view {
       }
     }
     verdict pins [expr {[llength $wrong] == 0}] "[dict size [netlist_ports]] ports of the netlist[expr {[llength $wrong] ? ", wrong: [join [lrange $wrong 0 9] {, }]" : ""}]"
+
+    set periods [written_periods $work_dir/func_model.sdc]
+    verdict period_adc_clk [same_period $periods] \
+      "model written from constraints with adc_clk [join $periods /] ps, $level_period ps at this level"
 
     report_lib_cell $cell_name > $work_dir/lib_cell_$tag.txt
     set channel [open $work_dir/lib_cell_$tag.txt]
@@ -591,7 +619,13 @@ switch -- $view {
       verdict stand_alone [expr {[llength $leftovers] == 0}] "no source, branch, variable or helper left[expr {[llength $leftovers] ? ": [join [lrange $leftovers 0 4] { | }]" : ""}]"
       set messages [read_quietly { read_sdc $sdc }]
       verdict read [expr {[llength $messages] == 0}] "$sdc, [llength $messages] messages [join [lrange $messages 0 4]]"
+      set periods [written_periods $sdc]
+      verdict written_period [same_period $periods] "create_clock adc_clk -period [join $periods /], $level_period ps at this level"
     }
+    set clock [get_clocks -quiet adc_clk]
+    set periods [expr {[llength $clock] ? [get_property $clock period] : {}}]
+    verdict period_adc_clk [same_period $periods] \
+      "adc_clk [expr {[llength $clock] ? "$periods ps" : "missing"}] as read, $level_period ps at this level"
 
     check_setup -verbose > $work_dir/check_setup_${mode}_$kind.txt
     write_sdc $work_dir/effective_${mode}_$kind.sdc

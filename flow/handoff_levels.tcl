@@ -13,3 +13,10 @@ dict set level_ports eco1 agc_valid {
   clock adc_clk
   budget 375
 }
+
+# adc_clk period of each level in ps, as its stand-alone SDC and timing models must give it
+# (release 1.0 is the empty level)
+set level_periods {
+  {} 833.3
+  eco1 833.3
+}
