@@ -3,11 +3,11 @@
 # The views come from the final layout, which make builds first if its inputs changed.
 
 # Levels
-# Release 1.0 is handed off from the layout in $(RESULT_DIR), which make builds. An ECO level
-# (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1) takes the layout of that level as it
-# stands in build/$(DESIGN)_eco1, and its read-backs also look for the ports that
-# flow/handoff_levels.tcl lists for it.
-HANDOFF_LEVELS := eco1
+# Release 1.0 is handed off from the layout in $(RESULT_DIR), which make builds. Release 1.1
+# (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1) and the 1.4 GHz grade (make handoff-1g4)
+# take the layout of their level as it stands in build/$(DESIGN)_<level>, and their read-backs
+# also look for the ports and the adc_clk period that flow/handoff_levels.tcl lists for them.
+HANDOFF_LEVELS := eco1 1g4
 HANDOFF_LEVEL :=
 ifeq ($(HANDOFF_LEVEL),)
 HANDOFF_LAYOUT := $(RESULT_DIR)
@@ -26,10 +26,21 @@ HANDOFF_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_LAYOUT)/,9_final.odb 9_final.def $(DESIGN).gds)
 PYTHON_EXE ?= python3
 
+# Session settings of a level
+# Every session of the grade reads the constraints at the grade's adc_clk period, so the
+# stand-alone SDC and the timing models are those of 714.2 ps. The grade's layout is never
+# rebuilt from here, since that needs the whole of GRADE_LAYOUT_VARIABLES.
+HANDOFF_ENVIRONMENT_1g4 = ADC_CLK_PERIOD=$(GRADE_PERIOD_PS) FLOW_GRADE=1g4
+HANDOFF_ENVIRONMENT = $(HANDOFF_ENVIRONMENT_$(HANDOFF_LEVEL))
+
+# Pins of an earlier release that the abstract must repeat, none for 1.0 and 1.1
+HANDOFF_PIN_REFERENCE_1g4 = $(ECO_RESULT_DIR)/9_final.def
+HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
+
 export HANDOFF_DIR HANDOFF_WORK HANDOFF_LEVEL
 
 # One router session: script, log name, settings; its PASS and FAIL lines are shown
-handoff_session = env RESULT_DIR=$(HANDOFF_LAYOUT) $(3) $(PNR) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1; status=$$?; \
+handoff_session = env RESULT_DIR=$(HANDOFF_LAYOUT) $(HANDOFF_ENVIRONMENT) $(3) $(PNR) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1; status=$$?; \
   grep -E "^(PASS|FAIL)" $(HANDOFF_LOGS)/$(2).log; \
   if [ $$status -ne 0 ]; then grep -vE "^(PASS|FAIL)" $(HANDOFF_LOGS)/$(2).log | tail -5; echo "handoff: $(2) failed, see $(HANDOFF_LOGS)/$(2).log"; exit 1; fi
 
@@ -75,6 +86,9 @@ handoff: $(HANDOFF_BUILD)
 	@$(call handoff_session,flow/handoff_check.tcl,check_netlist,HANDOFF_VIEW=netlist HANDOFF_NETLIST=logical)
 	@$(call handoff_session,flow/handoff_check.tcl,check_netlist_physical,HANDOFF_VIEW=netlist HANDOFF_NETLIST=physical)
 	@$(call handoff_session,flow/handoff_check.tcl,check_lef,HANDOFF_VIEW=lef)
+	@if [ -n "$(HANDOFF_PIN_REFERENCE)" ]; then \
+	  $(PYTHON_EXE) scripts/handoff_pins.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_PIN_REFERENCE) --macro $(DESIGN) \
+	    > $(HANDOFF_LOGS)/check_pins.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/check_pins.log; exit $$status; fi
 	@$(call handoff_session,flow/handoff_check.tcl,check_liberty_SS,HANDOFF_VIEW=liberty HANDOFF_CORNER=slow)
 	@$(call handoff_session,flow/handoff_check.tcl,check_liberty_FF,HANDOFF_VIEW=liberty HANDOFF_CORNER=fast)
 	@$(call handoff_session,flow/handoff_check.tcl,check_spef_SS,HANDOFF_VIEW=spef HANDOFF_CORNER=slow)

@@ -121,6 +121,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database |
 | `make handoff`, `make handoff-eco1` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-eco1/`, each read back |
+| `make handoff-1g4` | The same views of the 1.4 GHz grade (`rancagua_adc_1g4`) into `build/handoff-1g4/`, from its layout as it stands, with adc_clk at 714.2 ps. The read-back also checks that the abstract's pins and size are those of release 1.1's final DEF |
 | `make picture` | The layout picture above, from the final database |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
