@@ -93,5 +93,6 @@ eco-gds: $(ECO_RESULT_DIR)/$(DESIGN).gds
 # judged against the layout of release 1.0
 ECO_CHECK_VARIABLES := RESULT_DIR=$(ECO_RESULT_DIR) CHECK_DIR=build/checks-eco1 \
   CHECK_SOURCE_DIR=$(ECO_SOURCE_DIR) CHECK_BENCH_DIR=$(ECO_SOURCE_DIR)/tb CHECK_DESIGN=eco/design.json CHECK_DEFINES=AGC_VALID \
+  CHECK_LIMITS=signoff/$(ECO_LEVEL).limits.toml \
   CHECK_BASE_DIR=$(ECO_BASE_DIR) CHECK_NEW_PORTS=agc_valid CHECK_NEW_FLOPS=agc_valid_out \
   METASTABILITY_SIGNOFF=build/signoff/$(ECO_LEVEL)/timing/func/SS/sta.tsv

@@ -6,8 +6,9 @@ bench's checks for unknown outputs cannot fire. This check runs each run that th
 file lists (its +test= plusargs) once more with four states, from the simulator command given
 after '--', and judges each run by its own log: a run passes only with exit status 0, the bench's
 'BENCH PASS' line and no 'ERROR' line. A run that times out, crashes or prints no verdict fails.
+Every run drives adc_clk at the given period, which must be the one in the level's limits file.
 
-    bench_four_state.py --design design.json --out DIR [--seconds S] -- SIMULATOR ARGS...
+    bench_four_state.py --design design.json --period-ns P --limits L.toml --out DIR [--seconds S] -- SIMULATOR ARGS...
 """
 
 import argparse
@@ -15,6 +16,7 @@ import json
 import pathlib
 import subprocess
 import sys
+import tomllib
 
 
 def runs_of(design_file):
@@ -26,6 +28,15 @@ def runs_of(design_file):
     if not runs:
         raise SystemExit(f"FAIL bench-four-state: {design_file} lists no +test= run")
     return runs
+
+
+def specified_period(limits_file, clock):
+    with open(limits_file, "rb") as handle:
+        entries = tomllib.load(handle).get("timing", {}).get("clock", [])
+    periods = {entry["period_ns"] for entry in entries if clock in entry.get("name", []) and "period_ns" in entry}
+    if len(periods) != 1:
+        raise SystemExit(f"FAIL bench-four-state: {limits_file} gives {clock} {sorted(periods)} ns, expected one period")
+    return periods.pop()
 
 
 def judge(log_text, status, timed_out):
@@ -47,6 +58,8 @@ def judge(log_text, status, timed_out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, help="design file whose bench plusargs name the runs")
+    parser.add_argument("--period-ns", type=float, required=True, help="adc_clk period of the level's design file")
+    parser.add_argument("--limits", required=True, help="the specification's limits file of the level")
     parser.add_argument("--out", required=True, help="folder for one log a run")
     parser.add_argument("--seconds", type=int, default=900, help="time limit of one run")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- then the simulator command")
@@ -54,6 +67,13 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         raise SystemExit("FAIL bench-four-state: no simulator command after --")
+
+    specified = specified_period(args.limits, "adc_clk")
+    if abs(args.period_ns - specified) > 5e-5:
+        print(f"FAIL bench-four-state adc_clk period: {args.period_ns:.4f} ns driven, {specified:.4f} ns specified "
+              f"in {args.limits}")
+        return 1
+    print(f"PASS bench-four-state adc_clk period: {args.period_ns:.4f} ns, as specified")
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -64,7 +84,7 @@ def main():
         timed_out = False
         with log.open("w") as handle:
             try:
-                status = subprocess.run(command + [f"+test={run}"], stdout=handle, stderr=subprocess.STDOUT,
+                status = subprocess.run(command + [f"+test={run}", f"+period_ns={args.period_ns:g}"], stdout=handle, stderr=subprocess.STDOUT,
                                         timeout=args.seconds).returncode
             except subprocess.TimeoutExpired:
                 status, timed_out = 124, True

@@ -18,7 +18,28 @@ MEMORY_MODEL := tb/models/fakeregfile_128x64.sv
 BENCH_SOURCES := $(filter %halfband_coefficients_pkg.sv,$(CHECK_RTL)) \
   $(CHECK_BENCH_DIR)/rancagua_adc_tb_pkg.sv $(CHECK_BENCH_DIR)/rancagua_adc_tb.sv
 VERDICT := scripts/check_verdict.sh
-CHECK_SIM_DEFINES = $(foreach define,$(CHECK_DEFINES),$(CHECK_SIM_DEFINE) $(define))
+CHECK_SIM_DEFINES = $(foreach define,$(CHECK_DEFINES),$(CHECK_SIM_DEFINE) $(define)) $(CHECK_PERIOD_DEFINES)
+
+# Clock periods in ns
+# Every check takes its periods from the level's design file. The benches and scripts hold them
+# against the specification's periods in the level's limits file, or against the constraints
+# that they read, because a bench whose clocks and expectations follow one figure cannot fail
+# at a wrong one. An empty period (a file or clock not found) stops the bench's compile.
+CHECK_LIMITS ?= signoff/$(DESIGN).limits.toml
+clock_period = $(shell python3 scripts/clock_period.py $(1) $(2))
+CHECK_ADC_PERIOD_NS ?= $(call clock_period,$(CHECK_DESIGN),adc_clk)
+CHECK_DSP_PERIOD_NS ?= $(call clock_period,$(CHECK_DESIGN),dsp_clk)
+CHECK_AXI_PERIOD_NS ?= $(call clock_period,$(CHECK_DESIGN),axi_clk)
+CHECK_SCAN_PERIOD_NS ?= $(call clock_period,$(CHECK_DESIGN),scan_clk)
+SPEC_ADC_PERIOD_NS ?= $(call clock_period,$(CHECK_LIMITS),adc_clk)
+SPEC_DSP_PERIOD_NS ?= $(call clock_period,$(CHECK_LIMITS),dsp_clk)
+SPEC_AXI_PERIOD_NS ?= $(call clock_period,$(CHECK_LIMITS),axi_clk)
+SPEC_SCAN_PERIOD_NS ?= $(call clock_period,$(CHECK_LIMITS),scan_clk)
+CHECK_PERIOD_DEFINES = $(foreach clock,ADC DSP AXI SCAN,$(CHECK_SIM_DEFINE) $(clock)_PERIOD_NS=$(CHECK_$(clock)_PERIOD_NS) \
+  $(CHECK_SIM_DEFINE) SPEC_$(clock)_PERIOD_NS=$(SPEC_$(clock)_PERIOD_NS))
+CHECK_PERIODS = adc_clk $(CHECK_ADC_PERIOD_NS) dsp_clk $(CHECK_DSP_PERIOD_NS) axi_clk $(CHECK_AXI_PERIOD_NS) \
+  scan_clk $(CHECK_SCAN_PERIOD_NS)
+PERIOD_PACKAGE := scripts/clock_periods_pkg.sv
 
 # Level
 # Release 1.0 takes the defaults. A level made by an ECO on the routed database of an earlier
@@ -75,7 +96,7 @@ check-scan-shift: $(CELLS_UNKNOWN)
 	  --header $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/trace.log 2>&1; \
 	  status=$$?; cat $(SCAN_DIR)/trace.log; \
 	  timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_DEFINES) $(CHECK_SIM_INCLUDE) $(SCAN_DIR) $(CELLS_UNKNOWN) \
-	    $(CHECK_NETLIST) $(MEMORY_MODEL) scripts/scan_shift/scan_shift_tb.sv $(CHECK_SIM_TOP) scan_shift_tb \
+	    $(CHECK_NETLIST) $(MEMORY_MODEL) $(PERIOD_PACKAGE) scripts/scan_shift/scan_shift_tb.sv $(CHECK_SIM_TOP) scan_shift_tb \
 	    > $(SCAN_DIR)/sim.log 2>&1; \
 	  $(VERDICT) $(SCAN_DIR)/sim.log scan-shift $$? && test $$status -eq 0
 
@@ -85,13 +106,13 @@ CAPTURE_DIR := $(CHECK_DIR)/capture
 check-capture: $(CELLS_RTL)
 	@mkdir -p $(CAPTURE_DIR)
 	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CHECK_SIM_DEFINES) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
-	  scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb > $(CAPTURE_DIR)/rtl.log 2>&1; \
+	  $(PERIOD_PACKAGE) scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb > $(CAPTURE_DIR)/rtl.log 2>&1; \
 	  $(VERDICT) $(CAPTURE_DIR)/rtl.log capture $$?
 
 check-capture-netlist: $(CELLS_UNKNOWN)
 	@mkdir -p $(CAPTURE_DIR)
 	@timeout $(CHECK_SECONDS) $(CHECK_SIM_GATES) $(CHECK_SIM_DEFINE) NETLIST $(CHECK_SIM_DEFINES) $(CELLS_UNKNOWN) \
-	  $(CHECK_NETLIST) $(MEMORY_MODEL) scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb \
+	  $(CHECK_NETLIST) $(MEMORY_MODEL) $(PERIOD_PACKAGE) scripts/capture/capture_tb.sv $(CHECK_SIM_TOP) capture_tb \
 	  > $(CAPTURE_DIR)/netlist.log 2>&1; \
 	  $(VERDICT) $(CAPTURE_DIR)/netlist.log capture $$?
 
@@ -101,7 +122,7 @@ FOURSTATE_DIR := $(CHECK_DIR)/fourstate
 check-fourstate: $(CELLS_RTL)
 	@mkdir -p $(FOURSTATE_DIR)
 	@timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CHECK_SIM_DEFINES) $(CELLS_RTL) $(CHECK_RTL) $(MEMORY_MODEL) \
-	  scripts/fourstate/fourstate_tb.sv $(CHECK_SIM_TOP) fourstate_tb > $(FOURSTATE_DIR)/rtl.log 2>&1; \
+	  $(PERIOD_PACKAGE) scripts/fourstate/fourstate_tb.sv $(CHECK_SIM_TOP) fourstate_tb > $(FOURSTATE_DIR)/rtl.log 2>&1; \
 	  $(VERDICT) $(FOURSTATE_DIR)/rtl.log fourstate $$?
 
 # Every run of the level's bench with four states, RTL with the bench's memory model
@@ -111,7 +132,8 @@ BENCH_FOUR_STATE_DIR := $(CHECK_DIR)/bench_four_state
 check-bench-four-state: $(CELLS_RTL)
 	@mkdir -p $(BENCH_FOUR_STATE_DIR)
 	@timeout $(CHECK_SECONDS) python3 scripts/bench_four_state.py --design $(CHECK_DESIGN) \
-	  --out $(BENCH_FOUR_STATE_DIR) -- $(CHECK_SIM) $(CHECK_SIM_INCLUDE) $(CHECK_BENCH_DIR) $(CELLS_RTL) $(CHECK_RTL) \
+	  --period-ns "$(CHECK_ADC_PERIOD_NS)" --limits $(CHECK_LIMITS) --out $(BENCH_FOUR_STATE_DIR) \
+	  -- $(CHECK_SIM) $(CHECK_SIM_INCLUDE) $(CHECK_BENCH_DIR) $(CELLS_RTL) $(CHECK_RTL) \
 	  $(IDLE_MEMORY_MODEL) $(BENCH_SOURCES) $(CHECK_SIM_TOP) rancagua_adc_tb $(CHECK_SIM_SEED) \
 	  > $(BENCH_FOUR_STATE_DIR)/check.log 2>&1; \
 	  $(VERDICT) $(BENCH_FOUR_STATE_DIR)/check.log bench-four-state $$?

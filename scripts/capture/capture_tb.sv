@@ -12,9 +12,8 @@
 
 module capture_tb;
 
-  localparam real ADC_PERIOD_NS = 0.8333;
-  localparam real DSP_PERIOD_NS = 1.0;
-  localparam real SCAN_PERIOD_NS = 10.0;
+  import clock_periods_pkg::*;
+
   localparam real TOLERANCE = 0.02;
   localparam int SHIFT_CYCLES = 800;
   localparam real CAPTURE_WINDOW_NS = 60.0;
@@ -93,7 +92,7 @@ module capture_tb;
 
   always #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
   always #(DSP_PERIOD_NS / 2.0) dsp_clk = ~dsp_clk;
-  always #(DSP_PERIOD_NS) axi_clk = ~axi_clk;
+  always #(AXI_PERIOD_NS / 2.0) axi_clk = ~axi_clk;
 
   // Edges at the controller outputs inside the capture window
   bit  capturing = 0;
@@ -108,6 +107,7 @@ module capture_tb;
   always @(negedge `DSP_CLOCK_OUT) if (capturing) dsp_falls.push_back($realtime);
 
   int failures = 0;
+  int wrong_periods = 0;
 
   function automatic bit near(input real value, input real target);
     return value > target * (1.0 - TOLERANCE) && value < target * (1.0 + TOLERANCE);
@@ -162,12 +162,13 @@ module capture_tb;
     scan_en = 0;
     #(CAPTURE_WINDOW_NS);
     capturing = 0;
-    judge("adc_clk", pattern, ADC_PERIOD_NS, adc_rises, adc_falls);
-    judge("dsp_clk", pattern, DSP_PERIOD_NS, dsp_rises, dsp_falls);
+    judge("adc_clk", pattern, SPEC_ADC_PERIOD_NS, adc_rises, adc_falls);
+    judge("dsp_clk", pattern, SPEC_DSP_PERIOD_NS, dsp_rises, dsp_falls);
   endtask
 
   initial begin
     static string patterns[3] = '{"all-zero", "all-one", "random"};
+    wrong_periods = judge_periods("capture", '{"adc_clk", "dsp_clk", "axi_clk", "scan_clk"});
     void'($urandom(7));
     #20;
     adc_rst_n = 1;
@@ -180,8 +181,11 @@ module capture_tb;
       shift(patterns[index]);
       capture(patterns[index]);
     end
-    if (failures == 0) $display("PASS capture: two pulses per fast domain after each of %0d patterns", $size(patterns));
-    else $display("FAIL capture: %0d wrong captures", failures);
+    if (failures == 0 && wrong_periods == 0) begin
+      $display("PASS capture: two pulses per fast domain after each of %0d patterns", $size(patterns));
+    end else begin
+      $display("FAIL capture: %0d wrong captures, %0d wrong clock periods", failures, wrong_periods);
+    end
     $finish;
   end
 

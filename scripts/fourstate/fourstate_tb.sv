@@ -3,8 +3,8 @@
 
 module fourstate_tb;
 
-  localparam real ADC_PERIOD_NS = 0.8333;
-  localparam real DSP_PERIOD_NS = 1.0;
+  import clock_periods_pkg::*;
+
   localparam real RESET_NS = 20.0;
   localparam int  WATCH_AXI_CYCLES = 200;
 
@@ -87,7 +87,7 @@ module fourstate_tb;
 
   always #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
   always #(DSP_PERIOD_NS / 2.0) dsp_clk = ~dsp_clk;
-  always #(DSP_PERIOD_NS) axi_clk = ~axi_clk;
+  always #(AXI_PERIOD_NS / 2.0) axi_clk = ~axi_clk;
 
   // Control outputs by name
   typedef struct {
@@ -216,7 +216,7 @@ module fourstate_tb;
     repeat (WATCH_AXI_CYCLES) @(posedge axi_clk);
     checking = 0;
 
-    failures = 0;
+    failures = judge_periods("fourstate", '{"adc_clk", "dsp_clk", "axi_clk"});
     if (unknown_at_start == 0) begin
       $display("FAIL fourstate start: no control output was unknown before reset");
       failures++;

@@ -3,10 +3,11 @@
 
 module scan_shift_tb;
 
+  import clock_periods_pkg::*;
+
   `include "chains.svh"
 
   localparam int PATTERN_BITS = 96;
-  localparam real SCAN_PERIOD_NS = 10.0;
 
   logic        adc_clk = 0;
   logic        dsp_clk = 0;
@@ -81,9 +82,9 @@ module scan_shift_tb;
   );
 
   // Functional clocks keep running, so the clock switch must hold them off the chains
-  always #(0.8333 / 2.0) adc_clk = ~adc_clk;
-  always #0.5 dsp_clk = ~dsp_clk;
-  always #1.0 axi_clk = ~axi_clk;
+  always #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
+  always #(DSP_PERIOD_NS / 2.0) dsp_clk = ~dsp_clk;
+  always #(AXI_PERIOD_NS / 2.0) axi_clk = ~axi_clk;
 
   // Alternating bits, a walking one and a walking zero, placed differently in every chain
   function automatic logic pattern(input int chain, input int position);
@@ -100,6 +101,7 @@ module scan_shift_tb;
   initial begin
     int errors;
     int failed_chains;
+    int wrong_periods;
     int found;
     bit match;
 
@@ -123,6 +125,7 @@ module scan_shift_tb;
       #1.0;
     end
 
+    wrong_periods = judge_periods("scan-shift", '{"adc_clk", "dsp_clk", "axi_clk", "scan_clk"});
     failed_chains = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       errors = 0;
@@ -151,8 +154,12 @@ module scan_shift_tb;
       end
     end
 
-    if (failed_chains == 0) $display("PASS scan-shift: %0d of %0d chains shift their pattern", CHAINS, CHAINS);
-    else $display("FAIL scan-shift: %0d of %0d chains wrong", failed_chains, CHAINS);
+    if (failed_chains == 0 && wrong_periods == 0) begin
+      $display("PASS scan-shift: %0d of %0d chains shift their pattern", CHAINS, CHAINS);
+    end else begin
+      $display("FAIL scan-shift: %0d of %0d chains wrong, %0d wrong clock periods", failed_chains, CHAINS,
+               wrong_periods);
+    end
     $finish;
   end
 
