@@ -6,7 +6,6 @@ import re
 import sys
 
 GROUPS = ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad', 'Total')
-PORT_CLOCKS = (('adc_clk', 0.8333), ('dsp_clk', 1.0))
 ROOT_GATES = (('adc', 'u_adc_root_gate.u_icg'), ('dsp', 'u_dsp_root_gate.u_icg'))
 
 
@@ -35,6 +34,18 @@ def read_toggles(saif):
     return toggles
 
 
+def sdc_periods(sdc):
+    """Period in ns of every clock that the layout's SDC creates, from its periods in ps."""
+    pattern = re.compile(r'^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)')
+    periods = {}
+    with open(sdc) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                periods[match.group(1)] = float(match.group(2)) / 1000.0
+    return periods
+
+
 def gated_clock_nets(netlist):
     """Net on the GCLK pin of each root clock gate of the netlist."""
     with open(netlist) as handle:
@@ -57,11 +68,16 @@ def main():
                         metavar=('NAME', 'REPORT', 'SAIF', 'START_NS', 'END_NS'),
                         help='one idle run: its power report, activity and window')
     parser.add_argument('--netlist', required=True, help='netlist that holds the root clock gates')
+    parser.add_argument('--clock', nargs=2, action='append', required=True, metavar=('PORT', 'PERIOD_NS'),
+                        help='port clock that runs through the idle windows, with the period the bench drives')
+    parser.add_argument('--sdc', required=True, help="the layout's SDC, whose periods the given ones must match")
     parser.add_argument('--limit-pct', type=float, default=15.0)
     arguments = parser.parse_args()
 
     failed = False
     try:
+        port_clocks = [(port, float(period_ns)) for port, period_ns in arguments.clock]
+        constrained = sdc_periods(arguments.sdc)
         gated = gated_clock_nets(arguments.netlist)
         workload = read_report(arguments.workload[0])
         workload_toggles = read_toggles(arguments.workload[1])
@@ -71,6 +87,15 @@ def main():
     except (OSError, ValueError) as error:
         print(f'FAIL idle-ratio: {error}')
         sys.exit(2)
+
+    # The power analysis reads the layout's SDC, so the bench must run its clocks at the same periods
+    for port, period_ns in port_clocks:
+        if port not in constrained or abs(constrained[port] - period_ns) > 5e-5:
+            found = f'{constrained[port]:.4f} ns' if port in constrained else 'no clock'
+            print(f'FAIL idle-ratio {port} period: {period_ns:.4f} ns driven, {found} in {arguments.sdc}')
+            failed = True
+        else:
+            print(f'PASS idle-ratio {port} period: {period_ns:.4f} ns, as in the SDC')
 
     # The gated clocks must run in the workload, or the nets found are not the domain clocks
     for domain, net in gated.items():
@@ -82,7 +107,7 @@ def main():
 
     # Idle windows: both port clocks running, both root gates closed
     for name, _, toggles, start_ns, end_ns in idles:
-        for port, period_ns in PORT_CLOCKS:
+        for port, period_ns in port_clocks:
             expected = 2.0 * (end_ns - start_ns) / period_ns
             count = toggles.get(port)
             if count is None or count < 0.98 * expected:
