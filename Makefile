@@ -78,7 +78,7 @@ check-placed: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/5_stitch.odb)
 clock-report: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/9_final.odb)
 	@mkdir -p $(CHECK_LOG_DIR) $(CLOCK_REPORT_DIR)
 	@rm -f $(CLOCK_REPORT_DIR)/clock_insertion.*
-	@export CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) $(CHECK_LEVEL_ENV); \
+	@export CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) CLOCK_PERIODS="$(CHECK_PERIODS)" $(CHECK_LEVEL_ENV); \
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \

@@ -9,6 +9,15 @@ set base_dir [setting CHECK_BASE_DIR ""]
 set new_flops [setting CHECK_NEW_FLOPS ""]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT $insertion_limit]
 set skew_limit [setting CLOCK_SKEW_LIMIT $skew_limit]
+set level_periods [setting CLOCK_PERIODS ""]
+
+# Registers on the converter side of the adc_clk domain, whose ports are timed against the pin
+set port_domain adc_clk
+set port_groups {
+  capture {u_counter_capture_*.count_falling*}
+  output {*agc_out* agc_valid_out* u_dither_gen.dither_*_out*}
+}
+set port_modes {func}
 
 proc session_file {mode corner} {
   return [stage_report clock_insertion.$mode.$::corner_tag($corner).tsv]
@@ -138,6 +147,27 @@ if {$mode ne ""} {
     }
   }
 
+  # Periods of the constraints against the level's design file
+  # The SDC takes the adc_clk period from ADC_CLK_PERIOD, so a level run without it would be
+  # timed at another period.
+  if {[llength $level_periods] == 0 || [llength $level_periods] % 2} {
+    give_up "CLOCK_PERIODS must hold clock and period (ns) pairs, not '$level_periods'"
+  }
+  set period_list {}
+  foreach {name period_ns} $level_periods {
+    set clock [get_clocks -quiet $name]
+    if {$clock eq ""} {
+      give_up "no clock $name in constraints/$mode.sdc"
+    }
+    set constrained [get_property $clock period]
+    if {abs($constrained - 1000.0 * $period_ns) > 0.05} {
+      give_up "$name period [format %.1f $constrained] ps in constraints/$mode.sdc,\
+        [format %.1f [expr {1000.0 * $period_ns}]] ps in the level's design file"
+    }
+    lappend period_list "$name [format %.1f $constrained] ps"
+  }
+  puts $session "note\tconstraints at the design file's periods: [join $period_list {, }]"
+
   # Annotation
   # A driver whose net has no load (the unused carry outputs of the adders) has no wire to
   # extract, so only a loaded net without parasitics fails the report.
@@ -260,6 +290,41 @@ if {$mode ne ""} {
     puts $session [join [list added $name $domain [get_full_name $net] $driver_cell] \t]
   }
 
+  # Arrival at the converter-side port registers and at the rest of the domain
+  if {$mode in $port_modes} {
+    set members {}
+    foreach {group patterns} $port_groups {
+      dict set members $group {}
+    }
+    dict set members other {}
+    foreach entry $timed($port_domain) {
+      lassign $entry name arrival
+      set cell_name [get_full_name [get_cells -of_objects [dict get $clock_pins $name]]]
+      set found other
+      foreach {group patterns} $port_groups {
+        foreach pattern $patterns {
+          if {[string match $pattern $cell_name]} {
+            set found $group
+          }
+        }
+        if {$found ne "other"} {
+          break
+        }
+      }
+      dict lappend members $found $arrival
+    }
+    dict for {group arrivals} $members {
+      if {[llength $arrivals] == 0} {
+        puts $session [join [list port $group 0 - - -] \t]
+        continue
+      }
+      set arrivals [lsort -real $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $session [join [list port $group [llength $arrivals] [format %.1f [lindex $arrivals 0]] \
+        [format %.1f [lindex $arrivals end]] [format %.1f $mean]] \t]
+    }
+  }
+
   foreach domain $fast_domains {
     set clock [expr {$mode eq "shift" ? $shift_clock : $domain}]
     set pins [lsort -real -index 1 $timed($domain)]
@@ -318,6 +383,9 @@ foreach mode $modes {
         }
         added {
           dict set added_pins [lindex $fields 1] [lrange $fields 2 end]
+        }
+        port {
+          set port_result([lindex $fields 1],$mode,$tag) [lrange $fields 2 end]
         }
         time {
           set seconds [expr {$seconds + [lindex $fields 1]}]
@@ -438,6 +506,23 @@ if {$base_dir ne ""} {
   }
 }
 
+# Port registers, reported and not judged
+set port_table [list [format "%-8s %-8s %-6s %6s %8s %8s %8s %9s" group mode corner pins min_ps max_ps mean_ps spread_ps]]
+foreach mode $port_modes {
+  foreach corner $corners {
+    set tag $corner_tag($corner)
+    foreach group [concat [dict keys $port_groups] other] {
+      if {![info exists port_result($group,$mode,$tag)]} {
+        lappend faults "$mode $tag: no port register figure for $group"
+        continue
+      }
+      lassign $port_result($group,$mode,$tag) count low high mean
+      set spread [expr {$count > 0 ? [format %.1f [expr {$high - $low}]] : "-"}]
+      lappend port_table [format "%-8s %-8s %-6s %6s %8s %8s %8s %9s" $group $mode $tag $count $low $high $mean $spread]
+    }
+  }
+}
+
 set text [list \
   "Clock insertion delay and skew: $result_dir/9_final.odb with $result_dir/$design_name.spef" \
   "" \
@@ -451,6 +536,9 @@ set text [list \
 if {[llength $places] > 0} {
   lappend text "" {*}$places
 }
+lappend text "" "Arrival of the $port_domain edge at the converter-side port registers, against the rest of the domain" \
+  "(capture: the falling-edge counter capture flops, output: the flops behind the agc_* and cnv_dither_*" \
+  "ports, other: every other $port_domain sink). Reported, not judged." "" {*}$port_table
 if {[llength $sink_lines] > 0} {
   lappend text "" "Sinks against $base_dir:" {*}$sink_lines
 }
