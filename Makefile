@@ -64,7 +64,8 @@ final: $(RESULT_DIR)/9_final.odb
 # Checks of our own
 # A level made by an ECO on an earlier release (CHECK_BASE_DIR, see scripts/checks.mk) is not laid
 # out by the stages above, so its checks take its final database as it stands and never rebuild it.
-check-floorplan: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/5_stitch.odb)
+# A level laid out in the outline of an earlier layout (CHECK_REFERENCE_DIR) compares its final DEF.
+check-floorplan: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/$(if $(CHECK_REFERENCE_DIR),9_final,5_stitch).odb)
 	@mkdir -p $(CHECK_LOG_DIR)
 	$(CHECK_LEVEL_ENV) $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_LOG_DIR)/check_floorplan.log; exit $$status

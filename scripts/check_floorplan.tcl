@@ -19,7 +19,11 @@ proc microns {value} {
 # Level
 # An ECO level patches the routed database of an earlier release (CHECK_BASE_DIR) and has no scan
 # swap or stitch of its own. Its final database is judged, and utilization is that of the release.
+# A level laid out by the stages in the outline of an earlier layout (CHECK_REFERENCE_DIR) is judged
+# like release 1.0, and its final DEF keeps the outline and every pin of that layout. An ECO level
+# keeps those of its release.
 set base_dir [setting CHECK_BASE_DIR ""]
+set reference_dir [setting CHECK_REFERENCE_DIR $base_dir]
 set new_ports [setting CHECK_NEW_PORTS ""]
 set new_flops [setting CHECK_NEW_FLOPS ""]
 if {$base_dir eq ""} {
@@ -27,6 +31,9 @@ if {$base_dir eq ""} {
   set scan_def $result_dir/3_scan.def
   set utilization_stage "after the scan swap"
   set required [list $scan_def $layout_db]
+  if {$reference_dir ne ""} {
+    lappend required $result_dir/9_final.def $reference_dir/9_final.def
+  }
 } else {
   set layout_db $result_dir/9_final.odb
   set scan_def $base_dir/3_scan.def
@@ -433,8 +440,8 @@ foreach inst [[block] getInsts] {
 }
 verdict scan_coverage [expr {[llength $plain] == 0}] "[llength $plain] plain flops outside the clock controllers [lrange $plain 0 3]"
 
-# ECO against its release
-# Ports, chains and wiring are compared with the files that the release's final stage wrote.
+# Against an earlier layout
+# Ports, outline, chains and wiring are compared with the files that its final stage wrote.
 proc def_pins {file} {
   set stream [open $file]
   set units 0
@@ -514,17 +521,44 @@ proc register_instances {names register} {
   return [lsearch -all -inline -regexp $names "^$quoted\(\\$|\\\\?\\\[|\$\)"]
 }
 
-if {$base_dir ne ""} {
-  # Ports
+proc def_die {file} {
+  set stream [open $file]
+  set units 0
+  set die {}
+  while {[gets $stream line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
+      set die [list $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+  close $stream
+  if {$units == 0 || $die eq {}} {
+    error "no units or rectangular die area in $file"
+  }
+  set scale [expr {double([[block] getDbUnitsPerMicron]) / $units}]
+  return [lmap value $die { expr {round($value * $scale)} }]
+}
+
+set scan_changed {}
+set base_pins {}
+if {$reference_dir ne ""} {
+  set reference_def $reference_dir/9_final.def
+
+  # Ports: those of an ECO level's database, or of the final DEF of a level laid out anew
   set ports_now {}
   foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
       dict set ports_now [$bterm getName] [port_shape $bterm]
     }
   }
-  set scan_changed {}
-  if {[catch {def_pins $base_def} base_pins]} {
-    verdict ports_added 0 $base_pins
+  if {[catch {
+    set base_pins [def_pins $reference_def]
+    if {$base_dir eq ""} {
+      set ports_now [def_pins $result_dir/9_final.def]
+    }
+  } problem]} {
+    verdict ports_added 0 $problem
     set base_pins {}
   } else {
     set added {}
@@ -547,11 +581,23 @@ if {$base_dir ne ""} {
       }
     }
     verdict ports_added [expr {[lsort $added] eq [lsort $new_ports] && [llength $removed] == 0}] \
-      "added {[lsort $added]}, expected {[lsort $new_ports]}, [llength $removed] release ports gone [lrange $removed 0 4]"
+      "added {[lsort $added]}, expected {[lsort $new_ports]}, [llength $removed] ports of $reference_dir gone [lrange $removed 0 4]"
     verdict ports_kept [expr {[llength $changed] == 0}] \
-      "[llength $changed] of [dict size $base_pins] release ports moved or on another layer [lrange $changed 0 2]"
+      "[llength $changed] of [dict size $base_pins] ports of $reference_dir moved or on another layer [lrange $changed 0 2]"
   }
 
+  # Outline
+  set die_now [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  if {[catch {def_die $reference_def} die_before]} {
+    verdict outline 0 $die_before
+  } else {
+    verdict outline [expr {$die_now eq $die_before}] [format "die %s um, %s um in %s" \
+      [join [lmap value $die_now { format %.3f [microns $value] }] " "] \
+      [join [lmap value $die_before { format %.3f [microns $value] }] " "] $reference_dir]
+  }
+}
+
+if {$base_dir ne ""} {
   # New ports: edge, layer and place among the release's ports of the same rule
   foreach port $new_ports {
     set bterm [[block] findBTerm $port]
@@ -614,21 +660,25 @@ if {$base_dir ne ""} {
       $side [join $layers ,] $along [microns $centre] [expr {$want eq {} ? "a rule" : $want}] $want_layer $span \
       [llength $touching] [lrange $touching 0 3]]
   }
+}
 
-  # Wiring stays on the release's layers and below the top signal layer
+# Wiring stays on the earlier layout's layers and below the top signal layer
+if {$reference_dir ne ""} {
   set top_level [[[[ord::get_db] getTech] findLayer $max_signal_layer] getRoutingLevel]
-  set eco_layers [def_wire_layers $result_dir/9_final.def]
-  set base_layers [def_wire_layers $base_def]
+  set level_layers [def_wire_layers $result_dir/9_final.def]
+  set base_layers [def_wire_layers $reference_def]
   set foreign {}
-  foreach layer [dict keys $eco_layers] {
+  foreach layer [dict keys $level_layers] {
     set tech_layer [[[ord::get_db] getTech] findLayer $layer]
     if {![dict exists $base_layers $layer] || $tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $top_level} {
       lappend foreign $layer
     }
   }
-  verdict routed_layers [expr {[dict size $eco_layers] > 0 && [llength $foreign] == 0}] \
-    "signal wiring on [lsort [dict keys $eco_layers]], release on [lsort [dict keys $base_layers]], top signal $max_signal_layer, other layers: $foreign"
+  verdict routed_layers [expr {[dict size $level_layers] > 0 && [llength $foreign] == 0}] \
+    "signal wiring on [lsort [dict keys $level_layers]], $reference_dir on [lsort [dict keys $base_layers]], top signal $max_signal_layer, other layers: $foreign"
+}
 
+if {$base_dir ne ""} {
   # Chains against the release's stitch report
   set report_problems {}
   set stream [open $base_chain_report]
@@ -708,6 +758,9 @@ if {$base_dir ne ""} {
   verdict scan_growth $growth_ok "$detail [join [lrange $report_problems 0 3] {; }]"
   verdict scan_ports [expr {[llength $scan_changed] == 0 && [llength $ends] == 0 && [dict size $base_pins] > 0}] \
     "[llength $scan_changed] scan ports moved [lrange $scan_changed 0 1], [llength $ends] chains end elsewhere [lrange $ends 0 1]"
+} elseif {$reference_dir ne ""} {
+  verdict scan_ports [expr {[llength $scan_changed] == 0 && [dict size $base_pins] > 0}] \
+    "[llength $scan_changed] scan ports moved against $reference_dir [lrange $scan_changed 0 1]"
 }
 
 if {$failures > 0} {

@@ -47,16 +47,22 @@ PERIOD_PACKAGE := scripts/clock_periods_pkg.sv
 # checks its patched sources (CHECK_SOURCE_DIR) with the bench defines of its new ports, as in
 #   make own-checks check-floorplan check-placed clock-report RESULT_DIR=build/rancagua_adc_eco1
 #     CHECK_DIR=build/checks-eco1 CHECK_SOURCE_DIR=build/eco/src CHECK_BENCH_DIR=build/eco/src/tb
-#     CHECK_DESIGN=eco/design.json CHECK_DEFINES=AGC_VALID CHECK_BASE_DIR=build/rancagua_adc CHECK_NEW_PORTS=agc_valid
-#     CHECK_NEW_FLOPS=agc_valid_out METASTABILITY_SIGNOFF=build/signoff/rancagua_adc_eco1/timing/func/SS/sta.tsv
+#     CHECK_DESIGN=eco/design.json CHECK_LIMITS=signoff/rancagua_adc_eco1.limits.toml CHECK_DEFINES=AGC_VALID
+#     CHECK_BASE_DIR=build/rancagua_adc CHECK_NEW_PORTS=agc_valid CHECK_NEW_FLOPS=agc_valid_out
+#     METASTABILITY_SIGNOFF=build/signoff/rancagua_adc_eco1/timing/func/SS/sta.tsv
+# A level laid out anew by the stages in the outline of an earlier layout names that layout
+# (CHECK_REFERENCE_DIR), whose outline and pins its final DEF must keep. The 1.4 GHz grade is such
+# a level, see GRADE_CHECK_VARIABLES in grade_1g4/grade.mk.
 # The logs of the layout checks and the clock report go to CHECK_LOG_DIR and CLOCK_REPORT_DIR, by
 # default the level's own layout directory.
+CHECK_REFERENCE_DIR ?=
 CHECK_BASE_DIR ?=
 CHECK_NEW_PORTS ?=
 CHECK_NEW_FLOPS ?=
 CHECK_LOG_DIR ?= $(LOG_DIR)
 CLOCK_REPORT_DIR ?= $(RESULT_DIR)/reports
-CHECK_LEVEL_ENV = CHECK_BASE_DIR=$(CHECK_BASE_DIR) CHECK_NEW_PORTS="$(CHECK_NEW_PORTS)" CHECK_NEW_FLOPS="$(CHECK_NEW_FLOPS)"
+CHECK_LEVEL_ENV = CHECK_BASE_DIR=$(CHECK_BASE_DIR) CHECK_REFERENCE_DIR=$(CHECK_REFERENCE_DIR) \
+  CHECK_NEW_PORTS="$(CHECK_NEW_PORTS)" CHECK_NEW_FLOPS="$(CHECK_NEW_FLOPS)"
 
 # Typical corner Liberty of the three thresholds
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
