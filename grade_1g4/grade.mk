@@ -64,3 +64,16 @@ grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
 
 grade-gds: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
 	@$(MAKE) --no-print-directory $(GRADE_LAYOUT_VARIABLES) gds
+
+# Own checks of the grade
+# The grade is laid out by the stages, so its checks take the layout variables above, which keep
+# the stages' stamps and give the constraints the grade's period. Its outline and pins are judged
+# against the final layout of release 1.1.
+GRADE_CHECK_VARIABLES := $(GRADE_LAYOUT_VARIABLES) CHECK_DIR=build/checks-1g4 \
+  CHECK_SOURCE_DIR=$(GRADE_SOURCE_DIR) CHECK_BENCH_DIR=$(GRADE_SOURCE_DIR)/tb CHECK_DESIGN=grade_1g4/design.json \
+  CHECK_DEFINES=AGC_VALID CHECK_LIMITS=signoff/$(GRADE_LEVEL).limits.toml CHECK_REFERENCE_DIR=$(ECO_RESULT_DIR) \
+  METASTABILITY_SIGNOFF=build/signoff/$(GRADE_LEVEL)/timing/func/SS/sta.tsv
+
+.PHONY: grade-checks
+grade-checks: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
+	$(MAKE) --no-print-directory $(GRADE_CHECK_VARIABLES) own-checks clock-report check-floorplan

@@ -119,7 +119,8 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make own-checks` | Scan shift, capture, four-state start, every bench run with four states, idle ratio, SLVT share and metastability checks on the final layout |
 | `make signoff` | Both levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, then for each level the sign-off command, the project's own checks and the clock report |
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
-| `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database |
+| `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database, with the clock arrival at the converter-side port registers |
+| `make grade-gds`, `make grade-checks` | The 1.4 GHz grade laid out into `build/rancagua_adc_1g4/`, then its own checks, clock report and floorplan check against the layout of release 1.1 |
 | `make handoff`, `make handoff-eco1` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-eco1/`, each read back |
 | `make handoff-1g4` | The same views of the 1.4 GHz grade (`rancagua_adc_1g4`) into `build/handoff-1g4/`, from its layout as it stands, with adc_clk at 714.2 ps. The read-back also checks that the abstract's pins and size are those of release 1.1's final DEF |
 | `make picture` | The layout picture above, from the final database |
