@@ -187,6 +187,8 @@ metastability:
 	  timeout $(CHECK_SECONDS) python3 $(METASTABILITY_SCRIPTS)/flop_meta.py --corner ss --jobs $(METASTABILITY_JOBS) \
 	    --out $(METASTABILITY_DIR) --cell $$(cat $(METASTABILITY_DIR)/release_stages.txt) --pin SETN && \
 	  timeout $(CHECK_SECONDS) python3 $(METASTABILITY_SCRIPTS)/summary.py --out $(METASTABILITY_DIR) \
-	    --netlist $(CHECK_NETLIST) --signoff "$(METASTABILITY_SIGNOFF)" --min-years $(METASTABILITY_MIN_YEARS); } \
+	    --netlist $(CHECK_NETLIST) --signoff "$(METASTABILITY_SIGNOFF)" --min-years $(METASTABILITY_MIN_YEARS) \
+	    --clock adc_clk "$(CHECK_ADC_PERIOD_NS)" --clock dsp_clk "$(CHECK_DSP_PERIOD_NS)" \
+	    --clock axi_clk "$(CHECK_AXI_PERIOD_NS)"; } \
 	  > $(METASTABILITY_DIR)/check.log 2>&1; \
 	  $(VERDICT) $(METASTABILITY_DIR)/check.log metastability $$?

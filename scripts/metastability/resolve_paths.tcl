@@ -23,6 +23,13 @@ read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# Periods of these constraints in ps, which the summary holds against the level's
+set clocks_file [open $meta_dir/clocks.tsv w]
+foreach clock [all_clocks] {
+  puts $clocks_file "[get_name $clock]\t[get_property $clock period]"
+}
+close $clocks_file
+
 # One JSON report per pair, appended in the order of pairs.tsv
 file delete -force $paths_file
 set pairs [open $pairs_file]

@@ -11,14 +11,23 @@ import sys
 from pathlib import Path
 
 YEAR = 365.25 * 24 * 3600
-CLOCKS = {"adc_clk": 1.2e9, "dsp_clk": 1.0e9, "axi_clk": 0.5e9}
+SYNCHRONIZER_CLOCKS = ("adc_clk", "dsp_clk", "axi_clk")
+PERIOD_MATCH_PS = 0.05
+HALF_PERIOD_TOLERANCE = 0.02
 
 # Rates of change at the first stage, per bit
-COUNTER_RATE = 1.2e9             # each Gray counter bit moves at most once per adc_clk cycle
-FIFO_WORD_RATE = 600e6           # CIC output, one word every second adc_clk cycle
-BRIDGE_FLAG_RATE = 2 / (8 * 2e-9)  # req and ack rise and fall once per access of 8 axi_clk cycles or more
 RESET_RATE = 1e3                 # resets per second, far above any use
 SCAN_RATE = 0.0                  # scan_en is held low in functional operation
+
+
+def input_rates(frequencies):
+    """Rates in 1/s of the inputs that follow a clock, from the clock frequencies in Hz."""
+    return {
+        "counter": frequencies["adc_clk"],             # each Gray counter bit moves at most once per adc_clk cycle
+        "fifo word": frequencies["adc_clk"] / 2,       # CIC output, one word every second adc_clk cycle
+        "bridge flag": 2 * frequencies["axi_clk"] / 8,  # req and ack rise and fall once per access of 8 axi_clk cycles or more
+    }
+
 
 # Synchronizer groups: label, chain kind, owner pattern, event at the first stage, rate per bit
 GROUPS = [
@@ -65,7 +74,7 @@ def json_documents(path):
         documents.append(document)
 
 
-def read_paths(path):
+def read_paths(path, frequencies):
     """Setup check of each stage-to-stage path, in ps, by launch and capture instance."""
     if not path.exists():
         raise SummaryError(f"missing {path}")
@@ -77,7 +86,7 @@ def read_paths(path):
         check = checks[0]
         launch = check["startpoint"].rsplit("/", 1)[0]
         capture = check["endpoint"].rsplit("/", 1)[0]
-        if check["target_clock"] not in CLOCKS:
+        if check["target_clock"] not in frequencies:
             raise SummaryError(f"{path}: {check['endpoint']} is captured by {check['target_clock']}")
         ps = lambda seconds: seconds * 1e12
         clock_pin = ps(check["source_clock_path"][-1]["arrival"])
@@ -87,9 +96,10 @@ def read_paths(path):
             "clock": check["target_clock"], "slack": ps(check["slack"]),
             "clock_to_output": output - clock_pin, "path": ps(check["data_arrival_time"]) - output,
             "setup": ps(check["margin"]), "launch_edge": clock_pin, "capture_edge": capture_clock,
-            "crpr": ps(check.get("crpr", 0.0)),
+            "crpr": ps(check.get("crpr", 0.0)), "launch_clock_edge": check["source_clock_edge"],
+            "target_clock_edge": check["target_clock_edge"], "port_edge": ps(check["source_clock_path"][0]["arrival"]),
             # every pair launches inside one period and captures on the next rising edge
-            "uncertainty": 1e12 / CLOCKS[check["target_clock"]] + capture_clock + ps(check.get("crpr", 0.0))
+            "uncertainty": 1e12 / frequencies[check["target_clock"]] + capture_clock + ps(check.get("crpr", 0.0))
                            - ps(check["margin"]) - ps(check["required_time"]),
             "cells": [p["cell"] for p in check["source_path"][1:-1] if p["pin"].endswith("/Y")],
         }
@@ -97,17 +107,65 @@ def read_paths(path):
 
 
 def read_signoff(path):
-    """Worst setup slack in ps by endpoint and startpoint from the sign-off's timing facts."""
+    """Worst setup slack in ps by endpoint and startpoint, and clock periods in ps, from the sign-off's timing facts."""
     slacks = {}
+    periods = {}
     if path is None:
-        return slacks
+        return slacks, periods
     if not path.exists():
         raise SummaryError(f"missing {path}")
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "slack" and fields[1:3] == ["max", "setup"] and len(fields) >= 7:
             slacks[(fields[6].rsplit("/", 1)[0], fields[5].rsplit("/", 1)[0])] = float(fields[4]) * 1e3
-    return slacks
+        elif fields[:3] == ["sdc", "create_clock", "-name"] and len(fields) >= 6 and fields[4] == "-period":
+            periods[fields[3]] = float(fields[5]) * 1e3
+    return slacks, periods
+
+
+def read_constrained_periods(path):
+    """Clock periods in ps of the constraints that the resolve step timed the layout with."""
+    if not path.exists():
+        raise SummaryError(f"missing {path} (run resolve_paths.tcl)")
+    periods = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 2:
+            periods[fields[0]] = float(fields[1])
+    return periods
+
+
+def period_lines(periods_ps, sources):
+    """PASS or FAIL line for each clock period of the level against each source that times the layout."""
+    lines = []
+    for label, found in sources:
+        for clock, period in periods_ps.items():
+            if clock not in found:
+                lines.append(f"FAIL metastability {clock} period: none in {label}")
+            elif abs(found[clock] - period) > PERIOD_MATCH_PS:
+                lines.append(f"FAIL metastability {clock} period: {period:.1f} ps in the level's design file, "
+                             f"{found[clock]:.1f} ps in {label}")
+            else:
+                lines.append(f"PASS metastability {clock} period: {period:.1f} ps, as in {label}")
+    return lines
+
+
+def half_period_line(groups, period_ps):
+    """The counter capture's first stage launches on the falling adc_clk edge, half a period before capture."""
+    group = next(g for g in groups if g["label"] == "Counter capture")
+    first_hops = [b["paths"][0] for b in group["bits_detail"]]
+    rising = sorted(p["port_edge"] for g in groups for b in g["bits_detail"] for p in b["paths"]
+                    if p["clock"] == "adc_clk" and p["launch_clock_edge"] == "rise")
+    wrong = [p for p in first_hops if p["launch_clock_edge"] != "fall" or p["target_clock_edge"] != "rise"]
+    if not rising or wrong:
+        return (f"FAIL metastability counter capture first hop: {len(wrong)} of {len(first_hops)} paths not from a "
+                f"falling to a rising adc_clk edge, {len(rising)} rising launches to compare with")
+    offsets = [p["port_edge"] - rising[len(rising) // 2] for p in first_hops]
+    low, high = min(offsets), max(offsets)
+    ok = all(abs(offset - period_ps / 2) <= HALF_PERIOD_TOLERANCE * period_ps for offset in offsets)
+    return (f"{'PASS' if ok else 'FAIL'} metastability counter capture first hop: {len(first_hops)} paths launch on "
+            f"the falling adc_clk edge {low:.1f} to {high:.1f} ps after the rising one, half of the {period_ps:.1f} ps "
+            f"period is {period_ps / 2:.1f} ps")
 
 
 def read_cell(out, cell, event, substitutes=None):
@@ -131,14 +189,14 @@ def read_cell(out, cell, event, substitutes=None):
     return edges
 
 
-def bit_rate(rule, chain, widths):
+def bit_rate(rule, chain, widths, rates):
     if rule == "counter":
-        return COUNTER_RATE
+        return rates["counter"]
     if rule in ("write pointer", "read pointer"):
         bit = int(re.search(r"g_pointer_sync\[(\d+)\]", chain["owner"]).group(1))
-        return FIFO_WORD_RATE * gray_shares(widths[rule])[bit]
+        return rates["fifo word"] * gray_shares(widths[rule])[bit]
     if rule == "bridge flag":
-        return BRIDGE_FLAG_RATE
+        return rates["bridge flag"]
     if rule == "reset flag":
         return 2 * RESET_RATE
     if rule == "reset":
@@ -160,13 +218,13 @@ def digest(path):
     return hashlib.md5(Path(path).read_bytes()).hexdigest() if Path(path).exists() else "missing"
 
 
-def summarize(out, signoff_path, substitutes=None):
+def summarize(out, signoff, frequencies, substitutes=None):
     chains_path = out / "chains.json"
     if not chains_path.exists():
         raise SummaryError(f"missing {chains_path} (run synchronizers.py)")
     chains = json.loads(chains_path.read_text())
-    paths = read_paths(out / "paths.json")
-    signoff = read_signoff(signoff_path)
+    paths = read_paths(out / "paths.json", frequencies)
+    rates = input_rates(frequencies)
     widths = {"write pointer": sum("u_write_pointer_sync" in c["owner"] for c in chains),
               "read pointer": sum("u_read_pointer_sync" in c["owner"] for c in chains)}
 
@@ -200,10 +258,10 @@ def summarize(out, signoff_path, substitutes=None):
                     path["tau_ps"] = max(e["tau_ps"] for e in cells[stage_key].values())
                 later.append(path)
             clock = later[0]["clock"]
-            if clock not in CLOCKS or any(p["clock"] != clock for p in later):
+            if clock not in frequencies or any(p["clock"] != clock for p in later):
                 raise SummaryError(f"{chain['owner']}: stages on clocks {[p['clock'] for p in later]}")
-            frequency = CLOCKS[clock]
-            rate = bit_rate(rule, chain, widths)
+            frequency = frequencies[clock]
+            rate = bit_rate(rule, chain, widths, rates)
             edges = cells[key]
             upset = 0.0
             for edge in edges.values():
@@ -226,8 +284,9 @@ def summarize(out, signoff_path, substitutes=None):
     return groups, cells
 
 
-def report(groups, cells, inputs, block_rate):
-    lines = ["# Synchronizer upset rates, SS 0.63 V 100 C", ""]
+def report(groups, cells, inputs, block_rate, periods_ps):
+    lines = ["# Synchronizer upset rates, SS 0.63 V 100 C", "",
+             "Clock periods: " + ", ".join(f"{name} {period:.1f} ps" for name, period in periods_ps.items()), ""]
     lines += ["| cell | event | edge | tau (ps) | T_W (ps) | t_cq sim (ps) | fit range (s) | points | log |",
               "| --- | --- | --- | --- | --- | --- | --- | --- | --- |"]
     for (cell, event), edges in sorted(cells.items()):
@@ -275,19 +334,34 @@ def main():
     parser.add_argument("--tag", default="", help="suffix of the output files")
     parser.add_argument("--min-years", type=float,
                         help="fail when the block or any group holds less than this between upsets")
+    parser.add_argument("--clock", nargs=2, action="append", required=True, metavar=("NAME", "PERIOD_NS"),
+                        help="period of a synchronizer clock from the level's design file")
     args = parser.parse_args()
     signoff = Path(args.signoff) if args.signoff else None
 
     substitutes = dict(item.split("=", 1) for item in args.substitute)
     try:
-        groups, cells = summarize(args.out, signoff, substitutes)
+        periods_ps = {name: 1e3 * float(period) for name, period in args.clock}
+        missing = [name for name in SYNCHRONIZER_CLOCKS if name not in periods_ps]
+        if missing:
+            raise SummaryError(f"no period given for {', '.join(missing)}")
+        frequencies = {name: 1e12 / period for name, period in periods_ps.items()}
+        signoff_slacks, signoff_periods = read_signoff(signoff)
+        sources = [(f"the constraints of the resolve step ({args.out / 'clocks.tsv'})",
+                    read_constrained_periods(args.out / "clocks.tsv"))]
+        if signoff:
+            sources.append((f"the sign-off timing facts ({signoff})", signoff_periods))
+        groups, cells = summarize(args.out, signoff_slacks, frequencies, substitutes)
     except (SummaryError, KeyError, ValueError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1
+
+    # A wrong period moves every rate and resolve time, so it is judged ahead of the upset rates
+    checks = period_lines(periods_ps, sources) + [half_period_line(groups, periods_ps["adc_clk"])]
     inputs = {str(p): digest(p) for p in (args.netlist, args.out / "paths.json", signoff) if p}
     block_rate = sum(g["upset_rate"] for g in groups)
     block_mtbu = 1 / block_rate if block_rate > 0 else math.inf
-    text = report(groups, cells, inputs, block_rate)
+    text = report(groups, cells, inputs, block_rate, periods_ps)
     if substitutes:
         text += "\nConstants substituted at the placed resolve times: " + ", ".join(
             f"{placed} as {measured}" for placed, measured in substitutes.items()) + "\n"
@@ -298,8 +372,10 @@ def main():
               "block": {"upset_rate": block_rate, "mtbu_s": block_mtbu}, "inputs": inputs}
     (args.out / f"summary{suffix}.json").write_text(json.dumps(serial, indent=1, default=str))
     print(text)
+    print("\n".join(checks))
+    periods_wrong = any(line.startswith("FAIL") for line in checks)
     if args.min_years is None:
-        return 0
+        return 1 if periods_wrong else 0
 
     # Limit on every group and on the whole block
     limit = args.min_years * YEAR
@@ -309,7 +385,9 @@ def main():
     for label, mtbu in short:
         print(f"FAIL metastability: {label} holds {duration(mtbu)} between upsets, "
               f"below {args.min_years:g} years")
-    if short:
+    if periods_wrong:
+        print("FAIL metastability: the periods above do not hold for this layout")
+    if short or periods_wrong:
         return 1
     worst = min(groups, key=lambda g: g["mtbu_s"])
     print(f"PASS metastability: block {duration(block_mtbu)} between upsets, worst group {worst['label']} "
