@@ -111,6 +111,14 @@ from = ["*"]
 to = ["scan_out"]
 reason = "scan_out carries no functional data; the tester strobes it only while shifting on scan_clk, and in func and capture the last flop of each chain runs on its own domain's clock"
 
+# Directed bench of the code that each lane forms from its counters, with wraps of every counter, codes 0 to
+# 105, single counters and carry-save columns one at a time, and a stop and an adc reset in mid-stream
+[[extra_bench]]
+top = "front_end_tb"
+files = ["grade_1g4/tb/front_end_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 # IR drop of the grade, derived in its run record: the chip grid's drop to the block's pins was
 # 0.64% at release 1.1's 111.8 mW and grows with the block's current, so the block keeps within
 # 3% - 0.64% x (power / 111.8 mW) on each rail
