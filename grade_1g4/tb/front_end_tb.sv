@@ -400,6 +400,31 @@ module front_end_tb;
     expect_quiet = 1;
   endtask
 
+  // Table write while running, with an adc reset pulse placed offset_ns after the write starts.
+  // The write must never complete with OKAY, because RUN = 1 refuses it and an access that an
+  // adc reset meets in the bridge completes with SLVERR.
+  task automatic reset_across_table_write(input real offset_ns);
+    logic [1:0] response;
+    int tries;
+    tries = 0;
+    do begin
+      axi_write(ADC_CONTROL, 32'h1, response);
+      tries++;
+    end while (response !== OKAY && tries < 20);
+    if (response !== OKAY) fail($sformatf("RUN = 1 not taken: response %0d", response));
+    repeat (4) @(posedge adc_clk);
+    fork
+      axi_write(TABLES + 14'd4, 32'h0, response);
+      begin
+        #(offset_ns);
+        adc_rst_n = 0;
+        #1.5;
+        adc_rst_n = 1;
+      end
+    join
+    if (response === OKAY) fail($sformatf("table write with RUN = 1 and an adc reset %0.1f ns into it completed with OKAY", offset_ns));
+  endtask
+
   task automatic run_pattern(input string name, input pattern_t kind, input int edges);
     phase_name = name;
     @(posedge adc_clk);
@@ -497,6 +522,11 @@ module front_end_tb;
     start_adc();
     run_pattern("maximum after reset", PATTERN_MAXIMUM, 10);
     run_pattern("random after reset", PATTERN_RANDOM, 200);
+
+    phase_name = "reset across a table write";
+    expect_steady = 0;
+    pattern = PATTERN_RANDOM;
+    for (real offset = 0.0; offset < 24.0; offset += 0.3) reset_across_table_write(offset);
 
     phase_name = "end";
     expect_steady = 0;
