@@ -35,7 +35,10 @@ set direct_gates {}
 foreach name $direct_clock_gates {
   set clock_pin [[[block] findInst $name] findITerm CLK]
   lappend direct_gates [list $clock_pin [$clock_pin getNet]]
-  $clock_pin disconnect
+}
+foreach {name pin} $direct_clock_pins {
+  set clock_pin [[[block] findInst $name] findITerm $pin]
+  lappend direct_gates [list $clock_pin [$clock_pin getNet]]
 }
 
 # Tree
@@ -56,52 +59,73 @@ foreach entry $direct_gates {
     }
     set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
   }
+  set leaf_net [$clock_pin getNet]
+  if {$leaf_net eq $net} {
+    continue
+  }
+  $clock_pin disconnect
   $clock_pin connect $net
+  # A leaf buffer left without loads goes
+  if {[llength [$leaf_net getITerms]] == 1} {
+    set leaf_buffer [[lindex [$leaf_net getITerms] 0] getInst]
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+  }
   puts "cts: [[$clock_pin getInst] getName] clocked from [$net getName]"
 }
 
 if {$port_branch_root ne ""} {
   set gate_box [[[block] findInst $port_branch_root] getBBox]
-  if {$port_branch_buffer ne ""} {
-    set branch_net [odb::dbNet_create [block] port_branch_clock]
-    $branch_net setSigType CLOCK
-    set driver [odb::dbInst_create [block] [find_master $port_branch_buffer] port_branch_root]
-    [$driver findITerm A] connect $root_net
-    [$driver findITerm Y] connect $branch_net
-    $driver setLocation [$gate_box xMin] [$gate_box yMin]
-    $driver setPlacementStatus PLACED
-  } else {
-    set branch_net $root_net
-  }
+  set branch_net [odb::dbNet_create [block] port_branch_clock]
+  $branch_net setSigType CLOCK
+  set driver [odb::dbInst_create [block] [find_master $port_branch_buffer] port_branch_root]
+  [$driver findITerm A] connect $root_net
+  [$driver findITerm Y] connect $branch_net
+  $driver setLocation [$gate_box xMin] [$gate_box yMin]
+  $driver setPlacementStatus PLACED
 
-  # Leaves: the sinks in runs of equal count along the west edge, one buffer at each run's centre
-  set ordered {}
+  # The falling-edge capture flops see their edge later than the output flops see theirs, so
+  # their leaves hang on the root gate's net and the output flops' leaves on the branch buffer.
+  set output_sinks [port_flops $port_cell_ports]
+  set capture_sinks {}
   foreach inst $branch_sinks {
-    lappend ordered [list [lindex [$inst getLocation] 1] $inst]
-  }
-  set ordered [lsort -integer -index 0 $ordered]
-  set per_leaf [expr {int(ceil([llength $ordered] / double($port_branch_leaves)))}]
-  for {set leaf 0} {$leaf < $port_branch_leaves} {incr leaf} {
-    set run [lrange $ordered [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
-    set leaf_net [odb::dbNet_create [block] port_branch_clock_$leaf]
-    $leaf_net setSigType CLOCK
-    set buffer [odb::dbInst_create [block] [find_master $port_branch_leaf_buffer] port_branch_leaf_$leaf]
-    [$buffer findITerm A] connect $branch_net
-    [$buffer findITerm Y] connect $leaf_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $run {
-      set inst [lindex $entry 1]
-      [$inst findITerm CLK] connect $leaf_net
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    if {$inst ni $output_sinks} {
+      lappend capture_sinks $inst
     }
-    $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
-    $buffer setPlacementStatus PLACED
+  }
+  set leaf 0
+  foreach {sinks source leaves} [list $capture_sinks $root_net $port_branch_capture_leaves \
+      $output_sinks $branch_net $port_branch_output_leaves] {
+    # Leaves: the sinks in runs of equal count along the west edge, one buffer at each run's centre
+    set ordered {}
+    foreach inst $sinks {
+      lappend ordered [list [lindex [$inst getLocation] 1] $inst]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set per_leaf [expr {int(ceil([llength $ordered] / double($leaves)))}]
+    for {set run_index 0} {$run_index < $leaves} {incr run_index} {
+      set run [lrange $ordered [expr {$run_index * $per_leaf}] [expr {($run_index + 1) * $per_leaf - 1}]]
+      set leaf_net [odb::dbNet_create [block] port_branch_clock_$leaf]
+      $leaf_net setSigType CLOCK
+      set buffer [odb::dbInst_create [block] [find_master $port_branch_leaf_buffer] port_branch_leaf_$leaf]
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $leaf_net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $run {
+        set inst [lindex $entry 1]
+        [$inst findITerm CLK] connect $leaf_net
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+      $buffer setPlacementStatus PLACED
+      incr leaf
+    }
+    puts "cts: [llength $sinks] port registers on $leaves leaves from [$source getName]"
   }
   global_connect
-  puts "cts: port branch of $port_branch_leaves leaves, $per_leaf registers each at most"
 }
 set_propagated_clock [all_clocks]
 

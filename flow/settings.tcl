@@ -120,13 +120,16 @@ set skew_limit        80
 set fast_domains      {adc_clk dsp_clk}
 # Clock gates taken off the tree and clocked from the net ahead of it (empty: none)
 set direct_clock_gates {}
+# Other clock pins treated alike, as instance and pin
+set direct_clock_pins {}
 # A port branch takes the registers of port_cell_ports and of port_branch_registers off the
 # tree of port_branch_root's output (empty: no branch)
 set port_branch_root  ""
 set port_branch_registers {}
 set port_branch_buffer BUFx16f_ASAP7_75t_SL
 set port_branch_leaf_buffer BUFx12f_ASAP7_75t_SL
-set port_branch_leaves 8
+set port_branch_capture_leaves 6
+set port_branch_output_leaves 2
 
 # Routing and repair
 set hold_margin   10

@@ -16,12 +16,11 @@ set capture_flops {^u_counter_capture_%s\.count_falling}
 # need their clock about 80 ps ahead of the rest of the domain at 714.2 ps.
 set port_branch_root {u_adc_root_gate.u_icg}
 set port_branch_registers {{^u_counter_capture_[a-z]+\.count_falling}}
-set port_branch_buffer [setting PORT_BRANCH_BUFFER BUFx16f_ASAP7_75t_SL]
-if {$port_branch_buffer eq "none"} {
-  set port_branch_buffer ""
-}
 # The pulse and root gates of both fast domains hang straight on the net ahead of them
 set direct_clock_gates {
   u_adc_clock_controller.u_pulse_gate.u_icg u_adc_root_gate.u_icg
   u_dsp_clock_controller.u_pulse_gate.u_icg u_dsp_root_gate.u_icg
 }
+# In shift, scan_clk reaches the dsp clock switch straight from its root buffer, so the dsp
+# registers do not wait for the adc tree and the mean arrival that the outputs' hold counts from stays low
+set direct_clock_pins {u_dsp_clock_controller.u_clock_switch.u_nand_b A}
