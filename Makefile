@@ -97,10 +97,10 @@ clock-report: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/9_final.odb)
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_LOG_DIR := build/ci
-CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1
+CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade
 STITCHED_NETLIST := $(RESULT_DIR)/5_stitch.v
 
-.PHONY: ci ci-model ci-function ci-early ci-eco1 stitched-netlist check-placed
+.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade stitched-netlist check-placed
 
 # Steps after the flow take its database as it stands. Two of them side by side would
 # otherwise both rebuild a failed stage into the same files.
@@ -157,6 +157,17 @@ ci-eco1: eco-sources
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) check-floorplan; layout=$$?; \
 	  test $$status -eq 0 -a $$four_state -eq 0 -a $$layout -eq 0
 
+# Release 1.2: the grade's lock, design and bench checks, its bench with four states, then its synthesis
+# and placement through the scan stitch with the placed checks, and its early sign-off
+ci-grade: grade-sources
+	signoff run signoff/$(GRADE_LEVEL).toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_SIGNOFF_DIR)/grade; \
+	  status=$$?; $(MAKE) --no-print-directory $(GRADE_CHECK_VARIABLES) check-bench-four-state; four_state=$$?; \
+	  $(MAKE) --no-print-directory grade-stitch && \
+	  $(MAKE) --no-print-directory $(GRADE_CHECK_VARIABLES) check-placed && \
+	  signoff run signoff/$(GRADE_LEVEL).toml -j $(TOOL_THREADS) --early $(GRADE_RESULT_DIR)/5_stitch.def \
+	    --out $(CI_SIGNOFF_DIR)/grade-early; layout=$$?; \
+	  test $$status -eq 0 -a $$four_state -eq 0 -a $$layout -eq 0
+
 # The stage writes its DEF beside the database, and the early run takes the DEF
 ci-early: $(RESULT_DIR)/5_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $(RESULT_DIR)/5_stitch.def --out $(CI_SIGNOFF_DIR)/early
@@ -181,14 +192,17 @@ $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
-# Release 1.0 first, then the ECO level of release 1.1 on its final database
-signoff: gds eco-gds
+# Release 1.0 first, then the ECO level of release 1.1 on its final database, then the 1.4 GHz grade
+signoff: gds eco-gds grade-gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
 	  signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES); eco_status=$$?; \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) own-checks clock-report check-floorplan; eco_own=$$?; \
-	  echo "sign-off $(DESIGN): $$status, own checks: $$own; sign-off $(ECO_LEVEL): $$eco_status, own checks: $$eco_own"; \
-	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0
+	  signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_CORES); grade_status=$$?; \
+	  $(MAKE) --no-print-directory grade-checks; grade_own=$$?; \
+	  echo "sign-off $(DESIGN): $$status, own checks: $$own; sign-off $(ECO_LEVEL): $$eco_status, own checks: $$eco_own;" \
+	    "sign-off $(GRADE_LEVEL): $$grade_status, own checks: $$grade_own"; \
+	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0 -a $$grade_status -eq 0 -a $$grade_own -eq 0
 
 SIGNOFF_CORES ?= 8
 

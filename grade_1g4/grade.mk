@@ -30,7 +30,7 @@ $(GRADE_SOURCE_DIR)/applied.txt: $(GRADE_DIR)/sources.md5
 	@mv $@.new $@
 	@echo "grade: applied $$(cat $@ | tr '\n' ' ')to a copy in $(GRADE_SOURCE_DIR)"
 
-.PHONY: grade-sources grade-synth grade-layout grade-gds
+.PHONY: grade-sources grade-synth grade-layout grade-stitch grade-gds
 grade-sources: $(GRADE_SOURCE_DIR)/applied.txt
 
 # Synthesis at the grade's period
@@ -61,6 +61,9 @@ $(GRADE_FLOORPLAN): $(ECO_RESULT_DIR)/9_final.odb scripts/def_floorplan.py
 
 grade-layout: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
 	@$(MAKE) --no-print-directory $(GRADE_LAYOUT_VARIABLES) final
+
+grade-stitch: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
+	@$(MAKE) --no-print-directory $(GRADE_LAYOUT_VARIABLES) stitch
 
 grade-gds: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
 	@$(MAKE) --no-print-directory $(GRADE_LAYOUT_VARIABLES) gds
