@@ -12,6 +12,13 @@ Release 1.1 adds one port, ``agc_valid``, and changes nothing else. Every other 
 page is the same in releases 1.0 and 1.1, and the Release column of the port table gives the release that
 brought each port.
 
+Release 1.2 is a speed grade of release 1.1 for the faster converter. Its adc_clk runs at 1.4 GHz (714.2 ps) in
+functional operation and in capture, for 175 MS/s at the stream. Every port of release 1.1, ``agc_valid``
+included, behaves as in release 1.1 in every adc_clk cycle, with the same latencies and the same pins, so
+everything on this page holds for release 1.2 with adc_clk at 1.4 GHz. The converter's budgets stay absolute
+(inputs valid from 40 ps to 330 ps after the adc_clk pin's edge, outputs within 375 ps of it), and dsp_clk,
+axi_clk and scan_clk keep their periods.
+
 Ports
 -----
 
@@ -21,7 +28,7 @@ Ports
    ===================================== ======= ====== ============== ===============================================
    Port                                  Release Dir    Clock          Function
    ===================================== ======= ====== ============== ===============================================
-   ``adc_clk``                           1.0     in                    Sample clock forwarded by the converter, 1.2 GHz
+   ``adc_clk``                           1.0     in                    Sample clock forwarded by the converter, 1.2 GHz (1.4 GHz in 1.2)
    ``adc_rst_n``                         1.0     in     async          adc domain reset, active low
    ``cnv_count_ia[44:0]`` (also ib,      1.0     in     adc_clk        Fifteen 3-bit Gray phase counters per sub-ADC,
    qa, qb)                                                             counter k on bits [3k+2:3k]
