@@ -28,6 +28,11 @@ if {$port_branch_root ne ""} {
   puts "cts: [llength $branch_sinks] port registers taken off [$root_net getName]"
 }
 
+# Gate sizes
+foreach {name master} $clock_gate_masters {
+  [[block] findInst $name] swapMaster [find_master $master]
+}
+
 # Direct clock gates
 # These gates take their clock straight from the net ahead of them after the tree is built,
 # not from a leaf of that net's tree, which saves a buffer level for the whole domain.
@@ -93,9 +98,19 @@ if {$port_branch_root ne ""} {
       lappend capture_sinks $inst
     }
   }
+  set capture_net $root_net
+  if {$port_branch_capture_buffer ne ""} {
+    set capture_net [odb::dbNet_create [block] port_branch_capture_clock]
+    $capture_net setSigType CLOCK
+    set driver [odb::dbInst_create [block] [find_master $port_branch_capture_buffer] port_branch_capture_root]
+    [$driver findITerm A] connect $root_net
+    [$driver findITerm Y] connect $capture_net
+    $driver setLocation [$gate_box xMin] [$gate_box yMin]
+    $driver setPlacementStatus PLACED
+  }
   set leaf 0
-  foreach {sinks source leaves} [list $capture_sinks $root_net $port_branch_capture_leaves \
-      $output_sinks $branch_net $port_branch_output_leaves] {
+  foreach {sinks source leaves master} [list $capture_sinks $capture_net $port_branch_capture_leaves \
+      $port_branch_capture_leaf_buffer $output_sinks $branch_net $port_branch_output_leaves $port_branch_leaf_buffer] {
     # Leaves: the sinks in runs of equal count along the west edge, one buffer at each run's centre
     set ordered {}
     foreach inst $sinks {
@@ -107,7 +122,7 @@ if {$port_branch_root ne ""} {
       set run [lrange $ordered [expr {$run_index * $per_leaf}] [expr {($run_index + 1) * $per_leaf - 1}]]
       set leaf_net [odb::dbNet_create [block] port_branch_clock_$leaf]
       $leaf_net setSigType CLOCK
-      set buffer [odb::dbInst_create [block] [find_master $port_branch_leaf_buffer] port_branch_leaf_$leaf]
+      set buffer [odb::dbInst_create [block] [find_master $master] port_branch_leaf_$leaf]
       [$buffer findITerm A] connect $source
       [$buffer findITerm Y] connect $leaf_net
       set sum_x 0

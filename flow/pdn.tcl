@@ -56,6 +56,13 @@ foreach {from to} [list $core_x0 [expr {$column_x0 - $macro_halo_x}] [expr {$col
     }
   }
 }
+
+# Column edges
+# The rows beside the memory column reach a stack only at the first pair out, several microns
+# away, and the tree's leaf buffers gather there. A denser grid puts a pair against each side.
+if {$strap_split > 1} {
+  lappend pair_starts [expr {$column_x0 - $macro_halo_x - $pair_span}] [expr {$column_x1 + $macro_halo_x}]
+}
 foreach start $pair_starts {
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing \
     -offset [expr {$start - $core_x0}] -pitch [expr {$core_x1 - $core_x0}] \

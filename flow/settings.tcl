@@ -129,6 +129,10 @@ set port_branch_registers {}
 set port_branch_buffer BUFx16f_ASAP7_75t_SL
 set port_branch_leaf_buffer BUFx12f_ASAP7_75t_SL
 set port_branch_capture_leaves 6
+set port_branch_capture_buffer ""
+set port_branch_capture_leaf_buffer BUFx12f_ASAP7_75t_SL
+# Clock gates given another size before the tree, as instance and cell
+set clock_gate_masters {}
 set port_branch_output_leaves 2
 
 # Routing and repair

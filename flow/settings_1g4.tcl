@@ -12,10 +12,16 @@ set capture_fence_width 4.0
 set capture_flops {^u_counter_capture_%s\.count_falling}
 
 # Clock tree
-# The capture and output flops take one short branch from the adc root gate: the outputs
-# need their clock about 80 ps ahead of the rest of the domain at 714.2 ps.
+# The capture and output flops take a short branch of their own from the adc root gate: at
+# 714.2 ps the outputs need their clock well ahead of the rest of the domain, and sign-off holds
+# every converter-side port register within 35.7 ps of the domain's mean arrival. The capture
+# flops, whose falling edge comes later, get stronger leaves behind a buffer of their own, and
+# the root gate is the largest size, so that it drives the tree's top and both branches.
 set port_branch_root {u_adc_root_gate.u_icg}
 set port_branch_registers {{^u_counter_capture_[a-z]+\.count_falling}}
+set port_branch_capture_buffer BUFx16f_ASAP7_75t_SL
+set port_branch_capture_leaf_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_masters {u_adc_root_gate.u_icg ICGx8DC_ASAP7_75t_SL}
 # The pulse and root gates of both fast domains hang straight on the net ahead of them
 set direct_clock_gates {
   u_adc_clock_controller.u_pulse_gate.u_icg u_adc_root_gate.u_icg
