@@ -80,3 +80,26 @@ GRADE_CHECK_VARIABLES := $(GRADE_LAYOUT_VARIABLES) CHECK_DIR=build/checks-1g4 \
 .PHONY: grade-checks
 grade-checks: $(GRADE_SYNTH_NETLIST) $(GRADE_FLOORPLAN)
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARIABLES) own-checks clock-report check-floorplan
+
+# Failing classes of a layout at the grade's period
+# Every mode at SS (setup) and FF (hold), one session each. make grade-measure-first times release 1.1's
+# final layout, make grade-classes the grade's own with the classes' slack up to 150 ps.
+PERIOD_TIMING = for mode in func shift capture; do for corner in slow fast; do \
+	  TIMING_DB=$(1)/9_final.odb TIMING_SPEF=$(1)/$(DESIGN).spef TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	  TIMING_SLACK_MAX=$(3) ADC_CLK_PERIOD=$(GRADE_PERIOD_PS) TIMING_OUT=$(2)/$${mode}_$$corner.tsv \
+	  $(PNR) scripts/period_timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 || { tail -5 $(2)/$${mode}_$$corner.log; exit 1; }; \
+	done; done; python3 scripts/period_classes.py $(2)/*.tsv --out $(2)/classes.txt
+
+.PHONY: grade-measure-first grade-classes
+grade-measure-first: $(ECO_RESULT_DIR)/9_final.odb
+	@rm -rf $(GRADE_DIR)/measure_first && mkdir -p $(GRADE_DIR)/measure_first
+	@$(call PERIOD_TIMING,$(ECO_RESULT_DIR),$(GRADE_DIR)/measure_first,0)
+
+grade-classes:
+	@rm -rf $(GRADE_DIR)/classes && mkdir -p $(GRADE_DIR)/classes
+	@$(call PERIOD_TIMING,$(GRADE_RESULT_DIR),$(GRADE_DIR)/classes,150)
+
+# Layout picture of the grade, from its final database
+.PHONY: grade-picture
+grade-picture: grade-layout
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_RESULT_DIR)/9_final.def runs/layout_1g4.png $(LAYOUT_LEFS)

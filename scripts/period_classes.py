@@ -72,7 +72,7 @@ def main():
                    f"{min(depths):3d}-{max(depths):<3d}  {worst['startpoint']}")
     total = sum(len({r['endpoint'] for r in rows}) for rows in classes.values())
     out.append("")
-    out.append(f"{len(classes)} classes, {total} failing endpoints (each counted once per class)")
+    out.append(f"{len(classes)} classes, {total} endpoints listed (each counted once per class)")
     text = "\n".join(out)
     print(text)
     if args.out:

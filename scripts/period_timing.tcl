@@ -2,9 +2,9 @@
 #
 # Environment: TIMING_DB (a final database), TIMING_SPEF (its extracted parasitics), TIMING_MODE
 # (func, shift or capture), TIMING_CORNER (slow or fast), ADC_CLK_PERIOD (ps, read by the SDC),
-# TIMING_OUT (a TSV file). Setup is written at the slow corner, hold at the fast one: one line for
-# each endpoint with negative slack, worst path only, with its start, clocks and logic depth
-# (cells on the data path, port buffers and the launching register left out).
+# TIMING_OUT (a TSV file), and TIMING_SLACK_MAX (ps, default 0). Setup is written at the slow corner,
+# hold at the fast one: one line for each endpoint with less slack than that, worst path only, with
+# its start, clocks and logic depth (cells on the data path, the launching register left out).
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -37,8 +37,9 @@ set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 set out [open $::env(TIMING_OUT) w]
 puts $out "# $mode $corner_tag($corner) $check, adc_clk period $adc_period ps"
 puts $out "check\tmode\tcorner\tslack_ps\tendpoint\tstartpoint\tstart_clock\tend_clock\tdepth\tdata_ps"
+set slack_max [expr {[info exists ::env(TIMING_SLACK_MAX)] ? $::env(TIMING_SLACK_MAX) : 0}]
 set ends [find_timing_paths -path_delay $kind -group_path_count 200000 -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack]
+  -slack_max $slack_max -sort_by_slack]
 set count 0
 foreach end $ends {
   set slack [get_property $end slack]
@@ -72,4 +73,4 @@ foreach end $ends {
   incr count
 }
 close $out
-puts "period timing: $count endpoints with negative $check slack"
+puts "period timing: $count endpoints with $check slack below $slack_max ps"
