@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by reading concrete cases through it. Each fault that could be
 shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
 of the plan, and rows R16 to R23 from a reading of the landed repository, its runs and the characterization of the placed cells.
-Rows E1 to E4 come from the review of the release 1.1 plan, rows R24 and R25 from a reading of release 1.0, and
-row R26 from the bench's capture run in the four-state simulator.
+Rows E1 to E4 come from the review of the release 1.1 plan, rows R24 and R25 from a reading of release 1.0,
+row R26 from the bench's capture run in the four-state simulator, and rows S1 to S4 from the review of the
+release 1.2 plan against the sign-off figures of release 1.1.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -161,4 +162,30 @@ row R26 from the bench's capture run in the four-state simulator.
         are unknown in a four-state simulator and reached              the bench also runs with four make signoff and CI
         agc_* and the stream; the sign-off's two-state run             states as an own check.
         cannot see an unknown bit.
+   S1   At 714.2 ps an output has 714.2 - 375 - 25 = 314 ps  serious   The 180 capture flops and 41  sign-off output setup
+        from the adc_clk pin. The 41 converter-side outputs,           output flops take a branch of at SS (+23.0 ps,
+        whose flops saw the clock 265 ps after the pin,                their own from the adc root   agc_q[3]) and the port
+        missed by 50 ps to 67 ps, and moving only those                gate, the root gate is the    window (32.7 ps of
+        flops earlier breaks the skew limit and the sign-              largest ICG and hangs         35.7 ps at SS), run
+        off's port-register window (35.7 ps).                          straight on the switch, and   11; clock report
+                                                                       the rest of the tree comes
+                                                                       early with it.
+   S2   The window for the falling-edge capture left out the serious   The capture flops and their   input setup at SS
+        input path, about 165 ps to 180 ps from the pin with           SLVT input buffers are fenced +145.6 ps (layout
+        setup, so a tree at 120 ps to 150 ps fails cnv_count           at their lane's pins, 4 um    timer), hold at FF met
+        setup at SS.                                                   deep, which shortens the      in every mode, sign-
+                                                                       input path and widens the     off run 11
+                                                                       window.
+   S3   Summing counts at m + 3 and differencing at m + 4    serious   The increments stay ahead of  locked bench at 714.2
+        makes the code 8 low for every counter that wraps.             the m + 3 register with three ps, 12 of 12;
+                                                                       carry-save levels of their    front_end_tb; sign-off
+                                                                       sum. Stage m + 4 lost 155.2   equiv of the grade's
+                                                                       ps.                           netlist
+   S4   At about 125 mW the chip grid's share of the 3%      serious   The grade's goal is 3% -      sign-off goal
+        grows to about 0.72%, and a block drop of 2.65%                0.64% x (power / 111.8 mW)    ir_drop_margin_pct:
+        would sum to 3.4% in the receiver's top.                       per rail. M9 pairs are added  2.19% against 2.29% at
+                                                                       between 1.1's, which keep     124.5 mW, run 11
+                                                                       their places, and against
+                                                                       both sides of the memory
+                                                                       column.
    ==== ==================================================== ========= ============================= ======================

@@ -214,6 +214,38 @@ Liberty arc               adc_clk rising to ``agc_valid``: 303 ps to 324 ps at S
 Scan                      chain 6 (adc_clk) is one flop longer, 814 flops; no scan port changed
 ========================= ==========================================================================================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.4 GHz grade of release 1.1 and takes its place in the receiver's top unchanged: the
+same outline, the same 406 signal pins with the same shapes, layers and places (the sign-off's frozen check of
+``rancagua_adc_1g4`` against 1.1's final DEF, and the read-back of ``make handoff-1g4``), the same memories,
+modes, scan ports and pin map. ``make handoff-1g4`` writes its views into ``build/handoff-1g4/`` with the
+names of 1.0's. What differs from 1.1, from run 11:
+
+========================= ==========================================================================================
+Item                      Release 1.2
+========================= ==========================================================================================
+Clock                     adc_clk 714.2 ps (1.4 GHz) in func and capture; dsp_clk, axi_clk and scan_clk unchanged
+Port slack at 714.2 ps    converter outputs: setup +23.0 ps at SS (``agc_q[3]``), +136.7 ps at FF; hold in shift
+                          +4.2 ps at FF against the tester's strobe at the mean arrival. Converter inputs: setup
+                          +119.4 ps at TT and +103.6 ps at FF, hold met in every mode
+Clock to output           adc_clk rising to ``agc_*`` and ``agc_valid``: 236 ps to 264 ps at SS, 147 ps to 163 ps at
+                          FF in the Liberty views; the converter-side port registers see the clock 184 ps to 217 ps
+                          after the pin at SS
+Power                     124.5 mW in the sustained workload at TT (111.8 mW in 1.1), about 178 mA at 0.7 V
+                          (160 mA in 1.1)
+Static drop               2.19% VDD and 1.27% VSS inside the block (2.36% and 2.07% in 1.1)
+Chip grid's share         0.64% x 124.5 / 111.8 = 0.71% to the block's pins, so block and chip together take 2.90%
+                          of the 3% (1.1: 3.00%)
+Supply pins               the M9 straps of 1.1 in their places, and more M9 straps between them and beside the
+                          memory column; the chip grid may join any of them
+========================= ==========================================================================================
+
+The router's timer, with both corners in one session, reads the shift-mode hold of the converter outputs about
+17 ps lower than the sign-off does (-12.1 ps against +4.2 ps). A top that times the block from the stand-alone
+SDC in such a session should expect that reading.
+
 What was not checked
 --------------------
 

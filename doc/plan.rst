@@ -440,3 +440,69 @@ buffer go into the window next to the pin.
 The goals of the level follow from the change: at most nine cells added (the flop, four gates of its cone, the
 port buffer and one hold buffer for each of the three new timing ends), none moved or removed, and at most 15
 nets rerouted (the six existing nets that gain or lose a pin, the port's net, and at most eight new nets).
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 for the faster converter: adc_clk at 714.2 ps (1.4 GHz) in func
+and capture, every port as in 1.1 in every cycle, the same pins, outline (126.36 x 164.16 um), memories, modes
+and scan ports. dsp_clk, axi_clk, scan_clk and every port budget stay as they are, and the converter's budgets
+stay absolute, so the data window of the falling-edge capture shrinks from 543 ps to 424 ps. The level is
+``rancagua_adc_1g4`` (top module ``rancagua_adc``). Its sources are ``rtl/`` with the 1.1 patches and the grade's
+own RTL patch ``grade_1g4/rtl.patch``, applied to a copy under ``build/grade_1g4/``, and the bench is 1.1's,
+unchanged. It has its own synthesis at 714.2 ps and a full layout of its own, whose outline and signal pins are
+read from 1.1's final DEF (``scripts/def_floorplan.py``). The constraints take the period from
+``ADC_CLK_PERIOD``, which the grade's sign-off modes and its make rules set to 714.2.
+
+Measured first
+~~~~~~~~~~~~~~
+
+Release 1.1's final layout timed at 714.2 ps (``make grade-measure-first``) misses setup at SS in func and
+capture on 420 endpoints in 20 classes, and meets hold everywhere. The worst are the front end's code sum
+(-100.8 ps, 12 cells deep), the write-back adders of the table and statistics loops (-98.5 ps and -92.5 ps),
+the split error and the correction's ``y_full`` (-87.7 ps and -86.5 ps), the CIC (-81.3 ps) and the LMS step
+(-74.4 ps). Every converter-side output misses too, by 50 ps to 67 ps: with 714.2 - 375 - 25 = 314 ps from
+the pin, an output flop that sees the clock at 265 ps has too little left for its 87 ps to the pin. The table
+with counts, depths and causes is in run 11.
+
+Front end
+~~~~~~~~~
+
+A wrap cannot be recovered from a sum of counts, so the increments stay ahead of the m + 3 register. Stage
+m + 3 now also holds the first three carry-save levels of their sum, column by column: the 45 increment bits
+of a lane become 16 (column heights 1, 4, 4, 4 and 3), and stage m + 4 adds those into the code. In the
+synthesized netlist at SS the path into the code register drops from 609.9 ps to 454.7 ps (155.2 ps less, 96 ps
+were needed), and the path into the new m + 3 register takes 570.0 ps with 87.0 ps of slack. Latency, codes
+and valid bits are those of 1.1, and each lane has 29 flops fewer.
+
+The other datapath classes close without a change of structure once the grade is synthesized at its own
+period: synthesis picks faster adders and SLVT cells on those cones, and the layout's repair does the rest. The
+table and statistics loops keep one cycle and their distance.
+
+Converter-side port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 180 falling-edge capture flops and the 41 output flops hang on a branch of their own from the adc root
+gate. Before the tree is built they leave the root gate's net. After it, the output flops take two leaf
+buffers behind a branch buffer, and the capture flops six stronger leaves behind a buffer of their own, since
+the falling edge reaches them later than the rising edge reaches the output flops. The capture flops and
+their input buffers (SLVT) are fenced at their lane's counter pins, 4 um deep, which keeps the input path
+short, and the output flops and their port buffers stay fenced at the mid-height pins as in 1.0.
+
+Sign-off holds the converter-side port registers within 5% of the period (35.7 ps) of the domain's mean
+clock arrival, not of their own mean, so the rest of the adc tree must come early too. The pulse and root
+gates of both fast domains therefore hang straight on the net ahead of them after the tree is built (the
+tree builder had put each behind a leaf buffer of the net that also feeds the ungated registers), and the adc
+root gate takes the largest ICG, which drives the tree's top and both branches. In shift, scan_clk reaches the
+dsp clock switch straight from its root buffer as well. That keeps the mean arrival that the outputs' shift
+hold counts from low.
+
+Power grid
+~~~~~~~~~~
+
+At 1.4 GHz the block draws more current through the same supply pins, and the chip's share of the 3% grows
+with it (see the integration notes). The grade's own drop must stay within 3% - 0.64% x (power / 111.8 mW) on
+each rail, a goal of its sign-off configuration computed from the run's own figures. The M9 pairs of 1.1 keep
+their places, a further pair stands between each two of them, and a pair stands against each side of the
+memory column, where the rows beside the column had the longest way to a stack and the tree's leaf buffers
+gather.
