@@ -20,6 +20,28 @@ rancagua_adc,setup_slack_ns,0.023356
 rancagua_adc,synth_cells,45031
 rancagua_adc,timed_endpoints,75472
 rancagua_adc,wire_length_um,264526
+rancagua_adc_1g4,bench_adc_cycles_per_output,8
+rancagua_adc_1g4,bench_agc_latency_cycles,9
+rancagua_adc_1g4,bench_idle_burst_end_ns,9747
+rancagua_adc_1g4,bench_idle_burst_start_ns,6891
+rancagua_adc_1g4,bench_idle_end_ns,3061
+rancagua_adc_1g4,bench_idle_start_ns,205
+rancagua_adc_1g4,bench_workload_end_ns,30093
+rancagua_adc_1g4,bench_workload_start_ns,26969
+rancagua_adc_1g4,cell_area_um2,8436.79
+rancagua_adc_1g4,core_area_um2,19506.9
+rancagua_adc_1g4,die_area_um2,20743.3
+rancagua_adc_1g4,excepted_endpoints,1216
+rancagua_adc_1g4,exceptions,38
+rancagua_adc_1g4,hold_slack_ns,0.004164
+rancagua_adc_1g4,ir_drop_margin_pct,0.0944722
+rancagua_adc_1g4,max_delays_ns,14.547
+rancagua_adc_1g4,period_ns,0.7142
+rancagua_adc_1g4,power_mw,124.545
+rancagua_adc_1g4,setup_slack_ns,0.01763
+rancagua_adc_1g4,synth_cells,45287
+rancagua_adc_1g4,timed_endpoints,74785
+rancagua_adc_1g4,wire_length_um,268865
 rancagua_adc_eco1,bench_adc_cycles_per_output,8
 rancagua_adc_eco1,bench_agc_latency_cycles,9
 rancagua_adc_eco1,bench_idle_burst_end_ns,10513
