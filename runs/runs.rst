@@ -19,9 +19,11 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 08   release 1.0, clean clone  6777898  +23.4      0       +9.3       0         0     10,638
 09   release 1.1 ECO, SIGNOFF  ae4e2aa  +23.4      0       +9.4       0         0     10,639
 10   1.1, clean clone, both    6e62afa  +23.4      0       +9.4       0         0     10,639
+11   1.2 grade, 714.2 ps       ae312c4  +17.6      0       +4.2       0         0     10,684
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
 Run 05 failed only the record check, on the figures that its changes were meant to move. Runs 09 and 10 are
 the ECO level ``rancagua_adc_eco1``; its area adds the seven new cells to release 1.0's. Run 10 took both
-levels through ``make signoff`` and ``--release`` from a clean checkout; its release 1.0 level gave run 08's figures.
+levels through ``make signoff`` and ``--release`` from a clean checkout; its release 1.0 level gave run 08's figures. Run 11 is the 1.4 GHz grade ``rancagua_adc_1g4`` at 714.2 ps; its
+layout was built from the settings of ``ae312c4``.
