@@ -150,6 +150,20 @@ hold repair padded some outputs in the earlier attempts. The upset figure fell b
 1.4 x 10^9 times a second and the resolve time of every stage is shorter at 714.2 ps; the worst group is the
 FIFO read pointer at 5.2 x 10^8 years.
 
+Own checks at the grade's period
+--------------------------------
+
+Every own check now takes its clock periods from the level's design file and holds them against an
+independent statement of the level's period: the benches against the limits file, the idle ratio against the
+layout's SDC, the clock report against the mode's constraints, the metastability estimate against the
+constraints of its resolve step and the sign-off's timing facts. Each was run once on the grade with a wrong
+period or input and failed, for example ``FAIL capture adc_clk period: 0.8333 ns driven, 0.7142 ns specified``
+with the two pulses 0.834 ns apart, and ``FAIL metastability counter capture first hop`` when the first hop
+was taken from a half-period of 833.3 ps. The commands and their FAIL lines are in
+``excerpts/wrong_period_11.txt``; they ran on an earlier layout of the grade, since they exercise the checks
+and not the layout. The floorplan and scan targets were seen to fail against a copy of 1.1's DEF with
+``agc_valid`` moved by 0.432 um and against release 1.0, which lacks ``agc_valid``.
+
 What was not run, or not judged
 -------------------------------
 
