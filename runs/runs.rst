@@ -20,10 +20,13 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 09   release 1.1 ECO, SIGNOFF  ae4e2aa  +23.4      0       +9.4       0         0     10,639
 10   1.1, clean clone, both    6e62afa  +23.4      0       +9.4       0         0     10,639
 11   1.2 grade, 714.2 ps       ae312c4  +17.6      0       +4.2       0         0     10,684
+12   1.2, clean clone, three   1d9f8f7  +17.6      0       +4.2       0         0     10,684
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
 Run 05 failed only the record check, on the figures that its changes were meant to move. Runs 09 and 10 are
 the ECO level ``rancagua_adc_eco1``; its area adds the seven new cells to release 1.0's. Run 10 took both
 levels through ``make signoff`` and ``--release`` from a clean checkout; its release 1.0 level gave run 08's figures. Run 11 is the 1.4 GHz grade ``rancagua_adc_1g4`` at 714.2 ps; its
-layout was built from the settings of ``ae312c4``.
+layout was built from the settings of ``ae312c4``. Run 12 took all three
+levels through ``make signoff`` from a clean checkout and the grade through ``--release``; its figures are those
+of runs 08, 10 and 11.

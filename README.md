@@ -1,14 +1,17 @@
 # rancagua_adc
 
 rancagua_adc is the digital back end of one antenna path's ring-oscillator ADC. On every cycle of the
-1.2 GHz adc_clk it takes four sub-ADC samples (I and Q, each split into halves A and B) as fifteen Gray-coded
+1.2 GHz adc_clk (1.4 GHz in the speed grade of release 1.2) it takes four sub-ADC samples (I and Q, each split into halves A and B) as fifteen Gray-coded
 phase counters, turns each into a 7-bit noise-shaped code, linearizes it through a 128-entry tuning-curve table
 with the dither removed, calibrates the tables in the background by LMS on the split error of each pair,
-averages the halves, and decimates by eight (CIC, then two half-bands) onto a 32-bit AXI4-Stream at 150 MS/s.
+averages the halves, and decimates by eight (CIC, then two half-bands) onto a 32-bit AXI4-Stream at 150 MS/s
+(175 MS/s in the grade).
 A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat block in ASAP7 with eight
 128x64 register-file memories, closed in three modes (func, shift, capture).
 
 ![layout](runs/layout.png)
+
+The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)) keeps this outline and these pins.
 
 ## Releases
 
@@ -16,10 +19,14 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 |---|---|---|---|---|
 | 1.0 | `6777898` | 08, clean clone | SIGNOFF PASS, also with `--release`; own checks pass | First release |
 | 1.1 | `6e62afa` | 10, clean clone | SIGNOFF PASS at both levels (29 and 30 checks), also with `--release`; own checks pass on both layouts | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
+| 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
-`flow/agc_valid_eco.tcl` on the 1.0 final database; its configuration is `signoff/rancagua_adc_eco1.toml`.
+`flow/agc_valid_eco.tcl` on the 1.0 final database; its configuration is `signoff/rancagua_adc_eco1.toml`. Release 1.2
+adds the grade's RTL patch `grade_1g4/rtl.patch` to that copy under `build/grade_1g4/`, synthesizes it at 714.2 ps
+and lays it out with the stages of 1.0 and the grade's settings (`flow/settings_1g4.tcl`), in the outline and with
+the pins of 1.1's final DEF; its configuration is `signoff/rancagua_adc_1g4.toml`.
 
 ## Targets and results
 
@@ -28,31 +35,34 @@ Release 1.0 figures come from run 08, a fresh clone of commit `6777898` (then ta
 figures come from run 10, a fresh clone of commit `6e62afa` taken through `make signoff` at both levels, then
 `signoff run --release` on both configurations, `make handoff` and `make handoff-eco1`
 ([runs/10_release_1_1_clean.rst](runs/10_release_1_1_clean.rst)); how the ECO was built and its goals derived is
-in run 09 ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)).
+in run 09 ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)). Release 1.2 figures come from run 11, the layout of
+commit `ae312c4`'s settings ([runs/11_release_1_2_grade.rst](runs/11_release_1_2_grade.rst)), which run 12, a fresh
+clone of `1d9f8f7` through `make signoff` at all three levels, `signoff run --release` on the grade and `make
+handoff-1g4`, repeated with the same final DEF ([runs/12_release_1_2_clean.rst](runs/12_release_1_2_clean.rst)).
 Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) |
-|---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) |
-| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted |
-| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF |
-| Throughput | 8 adc_clk cycles per output | 8 | 8 |
-| agc latency | 12 cycles | 9 | 9, agc_valid with it |
-| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) |
-| SLVT share | 35% of cells | 10.28% | 10.28% |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
-| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer |
-| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) |
+|---|---|---|---|---|
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) |
+| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) |
+| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 |
+| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it |
+| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) |
+| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist |
+| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS |
 
 ## Status
 
@@ -67,6 +77,15 @@ included), `signoff run --release` gave SIGNOFF PASS on both configurations, and
 handoff-eco1` wrote and read back every view, the new pin and arc included. CI passed from a fresh clone of
 `6e62afa` with an empty HOME: 6 passed, 0 failed, 645 s. There is no open item in `signoff/pending`.
 
+Closed for release 1.2 (run 12): from a fresh clone of `1d9f8f7` with an empty `build/`, `make signoff` gave
+SIGNOFF PASS for `rancagua_adc` (29 checks), `rancagua_adc_eco1` (30) and `rancagua_adc_1g4` (30: the frozen
+check of outline and pins against 1.1's final DEF, equivalence with its own synthesis, its IR goal and the record
+among them), with the same three final DEFs as runs 08 to 11, and every own check passed on all three layouts.
+`signoff run --release` gave SIGNOFF PASS on the grade, `make handoff-1g4` wrote and read back every view with
+the abstract's pins equal to 1.1's, and CI passed from a fresh clone of `1d9f8f7` with an empty HOME: 7 passed,
+0 failed, 848 s ([runs/12_release_1_2_clean.rst](runs/12_release_1_2_clean.rst)). No item is open: the project
+has no `signoff/pending` or `tb/pending` list.
+
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
   RUNNING edge, which the register port cannot produce, so no test at the ports can catch it.
@@ -78,12 +97,24 @@ Open and known limits:
 - The LEF abstract has not been used to route a top.
 - Make warns of an overridden recipe for the ECO level's final database and GDS, whose rules in `eco/eco.mk`
   replace the generic ones; the build is not affected.
+- The grade leaves little margin in two places: its converter-side port registers lie within 32.7 ps of the
+  domain's mean clock arrival against the 35.7 ps that sign-off allows at SS, and the converter outputs' hold in
+  shift, against the tester's strobe at the mean arrival, is +4.2 ps at FF.
+- The router's timer, with both corners in one session, reads that shift hold about 17 ps lower than the
+  sign-off (-12.1 ps); the flow's own hold repair follows its timer, and a top timed the same way would too.
+- The access bridge answers an access with the response it already holds (OKAY for a read) when an adc reset
+  arrives after the acknowledge, where `interface.rst` says such an access completes with SLVERR. The bench
+  never resets in that window. It was found by reading the design for a surviving mutant and is neither
+  tested nor changed.
+- The directed bench of the grade (`grade_1g4/tb/front_end_tb.sv`) counts for coverage and mutants, but not at
+  a release; the grade's release bars rest on the locked bench alone.
 
 ## RTL freeze
 
 The RTL is frozen at commit `a06cbf5`, the last change to `rtl/` (the third capture stage and the register
 port's write priority came just before it, from the measured upset rate and from the bench). Later RTL changes
-need a reason from a report, a review or a failing test, and a run record that gives it.
+need a reason from a report, a review or a failing test, and a run record that gives it. Release 1.2 changes only the
+front end, by the patch `grade_1g4/rtl.patch` of commit `068f6cf`, from the classes that run 11 measured.
 
 ## Layout of the repository
 
@@ -95,8 +126,9 @@ need a reason from a report, a review or a failing test, and a run record that g
 | `constraints/` | SDC for func, shift and capture, the crossings, and the flow's and synthesis's own SDC |
 | `flow/` | One Tcl script per layout stage |
 | `scripts/` | The project's own checks, the layout picture and the metastability characterization |
-| `signoff/` | Sign-off configuration of both levels, locked limits, open items |
+| `signoff/` | Sign-off configuration of the three levels, locked limits, open items |
 | `eco/` | Release 1.1: RTL, model and bench patches, the level's design file and make rules |
+| `grade_1g4/` | Release 1.2: the grade's RTL patch, design file, directed bench and make rules |
 | `doc/` | Specification (`interface.rst`), plan, review, integration notes |
 | `runs/` | Run table and records, layout picture |
 | `tools/` | Everything that names a particular synthesis, layout, simulation or equivalence tool |
@@ -113,14 +145,15 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets. CI runs it from `.ci/run`. |
+| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, and for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off. CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
 | `make own-checks` | Scan shift, capture, four-state start, every bench run with four states, idle ratio, SLVT share and metastability checks on the final layout |
-| `make signoff` | Both levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, then for each level the sign-off command, the project's own checks and the clock report |
+| `make signoff` | All three levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's synthesis and layout, then for each level the sign-off command, the project's own checks and the clock report |
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database, with the clock arrival at the converter-side port registers |
 | `make grade-gds`, `make grade-checks` | The 1.4 GHz grade laid out into `build/rancagua_adc_1g4/`, then its own checks, clock report and floorplan check against the layout of release 1.1 |
+| `make grade-measure-first`, `make grade-classes`, `make grade-picture` | The failing classes of release 1.1's layout at 714.2 ps, the same classes on the grade's layout, and the grade's layout picture |
 | `make handoff`, `make handoff-eco1` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-eco1/`, each read back |
 | `make handoff-1g4` | The same views of the 1.4 GHz grade (`rancagua_adc_1g4`) into `build/handoff-1g4/`, from its layout as it stands, with adc_clk at 714.2 ps. The read-back also checks that the abstract's pins and size are those of release 1.1's final DEF |
 | `make picture` | The layout picture above, from the final database |
