@@ -305,8 +305,8 @@ Reset alone       Effect
 ``adc_rst_n``     adc registers to their reset values (RUN = 0, so the adc domain is stopped after it),
                   dither LFSRs reseeded, CIC cleared. Table and statistics memories keep their contents.
                   The clock-crossing FIFO and the access bridge are reset as a whole (both ends). An AXI
-                  access that was in the bridge completes with SLVERR, and a write may or may not have
-                  taken effect. The dsp and axi domains carry on, and the stream resumes after a start.
+                  access that was in the bridge completes as given in Accesses caught by an adc reset.
+                  The dsp and axi domains carry on, and the stream resumes after a start.
 ``dsp_rst_n``     DSP_RUN = 0, half-bands and stream buffer emptied, DSP_STATUS cleared, FIFO reset as a
                   whole. The adc and axi domains carry on.
 ``axi_rst_n``     The AXI4-Lite port and the access bridge are reset (both ends). The adc and dsp domains
@@ -366,6 +366,45 @@ Both fast domains are stopped after their reset, so neither the stream port nor 
 its own. ``m_axis_tvalid`` stays low until the first sample of a start leaves HB2, and the converter port
 takes its first valid sample as given in Run, stop and drain, after RUN = 1 has come through the bridge. The
 register accesses in the table are therefore the first transfers that show the end of each reset.
+
+Accesses caught by an adc reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to the adc registers, tables or statistics crosses to the adc domain through the access bridge. The
+bridge passes a request to the adc end and an acknowledge back, each through a two-flop synchronizer, and the
+adc end raises the acknowledge only after the adc register logic has answered. An answer that reaches the axi
+end with the acknowledge is therefore the real outcome of the access, and the bridge passes it on even when an
+adc reset follows. The adc reset reaches the axi end through a synchronizer of its own, and the outcome
+depends on which of the two the axi end sees first.
+
+.. table:: Outcome of an access by order at the axi end
+   :widths: 22 44 34
+
+   ================== ============================================ ==================================
+   Order              Response on the AXI bus                      Write
+   ================== ============================================ ==================================
+   Reset first        SLVERR, read data 0                          May or may not have taken effect
+   Acknowledge first  The register logic's answer (OKAY with the   Has taken effect if the answer is
+                      read data, or SLVERR), also when the reset   OKAY
+                      arrives before or while BVALID or RVALID is
+                      up
+   No access open     None                                         None
+   ================== ============================================ ==================================
+
+The acknowledge counts as first only when the axi end sees it on an earlier axi_clk edge than the reset, and
+both on the same edge count as the reset first. The axi end sees each of them on the second axi_clk edge after
+the adc_clk edge on which the adc end raised the acknowledge or took the reset (edge k+3 in Resets). An
+adc_clk edge less than a setup time before an axi_clk edge may or may not be counted there, so close to the
+boundary either row can apply.
+
+In the first row the adc end may have finished the access while its acknowledge was still on the way, so a
+write answered with SLVERR can have landed. A register write that landed is undone by the reset anyway, but a
+table or statistics entry keeps it, so software should read such an entry back after an adc reset. A write
+answered with OKAY in the second row landed before the reset, which then returns an adc register (but not a
+table or statistics entry) to its reset value.
+
+While the bridge is in reset, an access to the adc side is answered at once with SLVERR, reads 0 and reaches
+no register. From the first decision edge that passes (Leaving reset), accesses complete normally.
 
 Test modes
 ----------
