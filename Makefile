@@ -10,6 +10,7 @@ export NETLIST ?= $(SYNTH_NETLIST)
 export FLOW_SDC ?= constraints/flow.sdc
 export RESULT_DIR ?= build/$(DESIGN)
 export PLATFORM_DIR
+export SCAN_ORDER_REFERENCE
 LOG_DIR := $(RESULT_DIR)/logs
 STAMP_DIR := $(RESULT_DIR)/stamps
 GDS_MERGE ?= klayout
@@ -42,7 +43,7 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(FLOORPLAN
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(RESULT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(RESULT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(RESULT_DIR)/3_scan.odb))
-$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/4_place.odb))
+$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/4_place.odb $(SCAN_ORDER_REFERENCE)))
 $(eval $(call layout_stage,6_cts,flow/cts.tcl,$(RESULT_DIR)/5_stitch.odb))
 $(eval $(call layout_stage,7_route,flow/route.tcl,$(RESULT_DIR)/6_cts.odb))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl,$(RESULT_DIR)/7_route.odb))
@@ -97,10 +98,10 @@ clock-report: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/9_final.odb)
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_LOG_DIR := build/ci
-CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade
+CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade,lp
 STITCHED_NETLIST := $(RESULT_DIR)/5_stitch.v
 
-.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade stitched-netlist check-placed
+.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade ci-lp stitched-netlist check-placed
 
 # Steps after the flow take its database as it stands. Two of them side by side would
 # otherwise both rebuild a failed stage into the same files.
@@ -168,6 +169,18 @@ ci-grade: grade-sources
 	    --out $(CI_SIGNOFF_DIR)/grade-early; layout=$$?; \
 	  test $$status -eq 0 -a $$four_state -eq 0 -a $$layout -eq 0
 
+# Release 1.3: the level's lock, design and bench checks (the lock-step bench among them), its bench
+# with four states, then its synthesis and placement through the scan stitch with the placed checks,
+# and its early sign-off
+ci-lp: lp-sources
+	signoff run signoff/$(LP_LEVEL).toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_SIGNOFF_DIR)/lp; \
+	  status=$$?; $(MAKE) --no-print-directory $(LP_CHECK_VARIABLES) check-bench-four-state; four_state=$$?; \
+	  $(MAKE) --no-print-directory lp-stitch && \
+	  $(MAKE) --no-print-directory $(LP_CHECK_VARIABLES) check-placed && \
+	  signoff run signoff/$(LP_LEVEL).toml -j $(TOOL_THREADS) --early $(LP_RESULT_DIR)/5_stitch.def \
+	    --out $(CI_SIGNOFF_DIR)/lp-early; layout=$$?; \
+	  test $$status -eq 0 -a $$four_state -eq 0 -a $$layout -eq 0
+
 # The stage writes its DEF beside the database, and the early run takes the DEF
 ci-early: $(RESULT_DIR)/5_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $(RESULT_DIR)/5_stitch.def --out $(CI_SIGNOFF_DIR)/early
@@ -192,17 +205,21 @@ $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
-# Release 1.0 first, then the ECO level of release 1.1 on its final database, then the 1.4 GHz grade
-signoff: gds eco-gds grade-gds
+# Release 1.0 first, then the ECO level of release 1.1 on its final database, the 1.4 GHz grade and
+# the power-recovered release 1.3
+signoff: gds eco-gds grade-gds lp-gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
 	  signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES); eco_status=$$?; \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) own-checks clock-report check-floorplan; eco_own=$$?; \
 	  signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_CORES); grade_status=$$?; \
 	  $(MAKE) --no-print-directory grade-checks; grade_own=$$?; \
+	  signoff run signoff/$(LP_LEVEL).toml -j $(SIGNOFF_CORES); lp_status=$$?; \
+	  $(MAKE) --no-print-directory lp-checks; lp_own=$$?; \
 	  echo "sign-off $(DESIGN): $$status, own checks: $$own; sign-off $(ECO_LEVEL): $$eco_status, own checks: $$eco_own;" \
-	    "sign-off $(GRADE_LEVEL): $$grade_status, own checks: $$grade_own"; \
-	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0 -a $$grade_status -eq 0 -a $$grade_own -eq 0
+	    "sign-off $(GRADE_LEVEL): $$grade_status, own checks: $$grade_own; sign-off $(LP_LEVEL): $$lp_status, own checks: $$lp_own"; \
+	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0 -a $$grade_status -eq 0 -a $$grade_own -eq 0 \
+	    -a $$lp_status -eq 0 -a $$lp_own -eq 0
 
 SIGNOFF_CORES ?= 8
 
@@ -214,3 +231,4 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include grade_1g4/grade.mk
+include lp/lp.mk

@@ -52,6 +52,41 @@ if {$unclocked ne {}} {
   error "scan flops without a functional clock: [lrange $unclocked 0 9]"
 }
 
+# Kept order
+# The file lists the flops of the domain's one chain from scan_in to scan_out. The chain must hold
+# exactly those flops, and its last flop is checked again, since the order is no longer ours.
+proc kept_order {domain members file} {
+  if {$::chains($domain) != 1} {
+    error "$domain has $::chains($domain) chains, a kept order needs one"
+  }
+  set names {}
+  foreach inst $members {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set ordered {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    if {![dict exists $names $name]} {
+      error "kept order of $domain: $name is not a scan flop of the domain"
+    }
+    lappend ordered [dict get $names $name]
+    dict unset names $name
+  }
+  close $handle
+  if {[dict size $names] > 0} {
+    error "kept order of $domain: [dict size $names] flops are not in $file, such as [lrange [dict keys $names] 0 4]"
+  }
+  if {[first_stage [lindex $ordered end] $domain]} {
+    error "kept order of $domain ends on a synchronizer's first stage"
+  }
+  puts "stitch: $domain keeps the order of $file, [llength $ordered] flops"
+  return $ordered
+}
+
 # Chains per domain
 # Chains are shared out in proportion to the flop count, at least one a domain, by
 # largest remainder.
@@ -120,6 +155,11 @@ foreach domain $scan_domains {
     set last_flop [lindex $rising_part $end]
     set rising_part [concat [lreplace $rising_part $end $end] [list $last_flop]]
     set members [concat $falling_part $rising_part]
+
+    # A domain with a kept order takes its chain as an earlier layout stitched it
+    if {[dict exists $scan_kept_orders $domain]} {
+      set members [kept_order $domain $members [dict get $scan_kept_orders $domain]]
+    }
 
     set sum_x 0
     foreach inst $members {

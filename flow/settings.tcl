@@ -88,6 +88,8 @@ set scan_excluded_instances {^u_adc_clock_controller[./] ^u_dsp_clock_controller
 set scan_port_prefix {scan_in scan_out}
 set scan_enable_port scan_en
 set scan_enable_fanout 24
+# Domains whose one chain keeps the order of an earlier layout, as domain and file (empty: none)
+set scan_kept_orders {}
 set port_cell_ports {cnv_dither_* agc_*}
 # Synchronizer stages take the SLVT scan twin: its regeneration constant at SS is half that of
 # RVT (11 ps against 22.5 ps), which the upset rates of plan.rst need on adc_clk.
