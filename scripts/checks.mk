@@ -92,7 +92,7 @@ $(CHECK_DIR)/cells/%.v: $(CHECK_NETLIST) scripts/liberty_models.py
 own-checks: check-slvt-share check-scan-shift check-capture check-capture-netlist check-fourstate check-bench-four-state \
   check-idle-ratio metastability
 
-# Scan shift through every chain of the final netlist
+# Scan shift through every chain of the final netlist, and the test enable of its clock gates
 SCAN_DIR := $(CHECK_DIR)/scan_shift
 
 check-scan-shift: $(CELLS_UNKNOWN)

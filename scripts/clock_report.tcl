@@ -23,14 +23,14 @@ proc session_file {mode corner} {
   return [stage_report clock_insertion.$mode.$::corner_tag($corner).tsv]
 }
 
-# Register and memory clock pins reached from a clock port
+# Register and memory clock pins reached from clock nets, and the clock gates on the way
 # Buffers, inverters, the clock switch and clock gates (through CLK only) are walked through.
 # A clock that reaches a register on any other pin ends there and is listed apart.
-proc clock_cone {port} {
+proc clock_cone {nets} {
   set sinks {}
   set others {}
+  set gates {}
   set seen {}
-  set nets [get_nets -of_objects [get_ports $port]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set net_name [get_full_name $net]
@@ -50,6 +50,9 @@ proc clock_cone {port} {
         lappend others $name
         continue
       }
+      if {[regexp {^ICG} [get_property $cell ref_name]]} {
+        lappend gates [get_full_name $cell]
+      }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         set next [get_nets -quiet -of_objects $output]
         if {$next ne ""} {
@@ -58,7 +61,28 @@ proc clock_cone {port} {
       }
     }
   }
-  return [list $sinks $others]
+  return [list $sinks $others $gates]
+}
+
+# Clock gate whose output drives the gate's CLK through buffers and inverters, or ""
+proc parent_gate {gate} {
+  set net [get_nets -quiet -of_objects [get_pins $gate/CLK]]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^ICG} $master]} {
+      return [get_full_name $cell]
+    }
+    if {![is_buffer_or_inverter $master]} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
 }
 
 # Active edge of a clock pin, from its clock-to-output arc or, for a write clock, from its checks
@@ -228,7 +252,7 @@ if {$mode ne ""} {
   # the controller itself, whatever the mode passes through the switches.
   set member {}
   foreach domain $fast_domains {
-    lassign [clock_cone $domain] sinks others
+    lassign [clock_cone [get_nets -of_objects [get_ports $domain]]] sinks others cone_gates($domain)
     if {[llength $others] > 0} {
       give_up "$domain reaches registers on pins other than their clock, such as [lrange $others 0 4]"
     }
@@ -325,6 +349,53 @@ if {$mode ne ""} {
     }
   }
 
+  # Group gates
+  # A gate below another gate's output starts a gated subtree of its own. The root and pulse
+  # gates hang on a clock port or a clock switch and are covered by the domain rows.
+  foreach domain $fast_domains {
+    set clock [expr {$mode eq "shift" ? $shift_clock : $domain}]
+    set arrival_of {}
+    foreach entry $timed($domain) {
+      dict set arrival_of {*}$entry
+    }
+    set group_gates {}
+    foreach gate [lsort -unique $cone_gates($domain)] {
+      set parent [parent_gate $gate]
+      if {$parent ne ""} {
+        lappend group_gates [list $gate $parent]
+      }
+    }
+    puts $session [join [list gates $domain [llength $group_gates]] \t]
+    foreach entry $group_gates {
+      lassign $entry gate parent
+      set clock_pin [get_pins $gate/CLK]
+      set edge [active_edge $clock_pin]
+      if {$edge eq ""} {
+        give_up "$gate/CLK has no clocked arc"
+      }
+      set gate_arrivals [late_arrivals $clock_pin $edge]
+      if {![dict exists $gate_arrivals $clock]} {
+        give_up "$clock does not reach $gate/CLK in $mode"
+      }
+      set gate_arrival [dict get $gate_arrivals $clock]
+      set sinks [lindex [clock_cone [get_nets -of_objects [get_pins $gate/GCLK]]] 0]
+      set arrivals {}
+      foreach name $sinks {
+        if {![dict exists $arrival_of $name]} {
+          give_up "$name below $gate has no $clock arrival in the $domain domain"
+        }
+        lappend arrivals [dict get $arrival_of $name]
+      }
+      if {[llength $arrivals] == 0} {
+        puts $session [join [list gate $domain $gate $parent 0 [format %.1f $gate_arrival] - -] \t]
+        continue
+      }
+      set arrivals [lsort -real $arrivals]
+      puts $session [join [list gate $domain $gate $parent [llength $arrivals] [format %.1f $gate_arrival] \
+        [format %.1f [lindex $arrivals 0]] [format %.1f [lindex $arrivals end]]] \t]
+    }
+  }
+
   foreach domain $fast_domains {
     set clock [expr {$mode eq "shift" ? $shift_clock : $domain}]
     set pins [lsort -real -index 1 $timed($domain)]
@@ -350,6 +421,8 @@ if {$mode ne ""} {
 # Table of all sessions
 set faults {}
 set notes {}
+set gate_parent {}
+set gate_domain {}
 set added_pins {}
 set seconds 0.0
 foreach mode $modes {
@@ -386,6 +459,15 @@ foreach mode $modes {
         }
         port {
           set port_result([lindex $fields 1],$mode,$tag) [lrange $fields 2 end]
+        }
+        gates {
+          set gate_count([lindex $fields 1],$mode,$tag) [lindex $fields 2]
+        }
+        gate {
+          lassign $fields - domain gate parent count clock_arrival low high
+          dict set gate_parent $gate $parent
+          dict set gate_domain $gate $domain
+          set gate_result($gate,$mode,$tag) [list $count $clock_arrival $low $high]
         }
         time {
           set seconds [expr {$seconds + [lindex $fields 1]}]
@@ -523,6 +605,51 @@ foreach mode $port_modes {
   }
 }
 
+# Gated subtrees, reported and not judged
+# Their sinks are counted in their domain's rows above, against the same limits.
+set gate_table [list [format "%-8s %-52s %-8s %-6s %6s %8s %8s %8s %9s" \
+  domain gate mode corner sinks clk_ps min_ps max_ps spread_ps]]
+set gate_lines {}
+foreach domain $fast_domains {
+  set counts {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set tag $corner_tag($corner)
+      if {![info exists gate_count($domain,$mode,$tag)]} {
+        lappend faults "$mode $tag: no count of $domain group gates"
+        continue
+      }
+      lappend counts $gate_count($domain,$mode,$tag)
+    }
+  }
+  set counts [lsort -unique $counts]
+  if {[llength $counts] > 1} {
+    lappend faults "$domain: [join $counts { or }] group gates, by mode and corner"
+  }
+  set gates [lsort [dict keys [dict filter $gate_domain value $domain]]]
+  if {[llength $gates] == 0} {
+    lappend gate_lines "$domain: no group gates, every gate of the domain hangs on its port or its clock switch"
+  } else {
+    lappend gate_lines "$domain: [llength $gates] group gates"
+  }
+  foreach gate $gates {
+    lappend gate_lines "  $gate below [dict get $gate_parent $gate]"
+    foreach mode $modes {
+      foreach corner $corners {
+        set tag $corner_tag($corner)
+        if {![info exists gate_result($gate,$mode,$tag)]} {
+          lappend faults "$mode $tag: no figures for the group gate $gate"
+          continue
+        }
+        lassign $gate_result($gate,$mode,$tag) count clock_arrival low high
+        set spread [expr {$count > 0 ? [format %.1f [expr {$high - $low}]] : "-"}]
+        lappend gate_table [format "%-8s %-52s %-8s %-6s %6s %8s %8s %8s %9s" \
+          $domain $gate $mode $tag $count $clock_arrival $low $high $spread]
+      }
+    }
+  }
+}
+
 set text [list \
   "Clock insertion delay and skew: $result_dir/9_final.odb with $result_dir/$design_name.spef" \
   "" \
@@ -539,6 +666,12 @@ if {[llength $places] > 0} {
 lappend text "" "Arrival of the $port_domain edge at the converter-side port registers, against the rest of the domain" \
   "(capture: the falling-edge counter capture flops, output: the flops behind the agc_* and cnv_dither_*" \
   "ports, other: every other $port_domain sink). Reported, not judged." "" {*}$port_table
+lappend text "" "Group clock gates: every gate whose clock comes from another gate's output through buffers" \
+  "and inverters, with the arrival at its CLK pin (clk_ps) and the earliest and latest arrival at the" \
+  "register and memory clock pins below it. Reported, not judged." "" {*}$gate_lines
+if {[dict size $gate_domain] > 0} {
+  lappend text "" {*}$gate_table
+}
 if {[llength $sink_lines] > 0} {
   lappend text "" "Sinks against $base_dir:" {*}$sink_lines
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a flat netlist from scan_in[i] to scan_out[i]."""
+"""Trace the scan chains of a flat netlist from scan_in[i] to scan_out[i], and the SE pins of its clock gates."""
 
 import argparse
 import re
@@ -8,7 +8,11 @@ import sys
 SCAN_FLOP = re.compile(r'^SDF([HL])x\d+_ASAP7_75t_\w+$')
 BUFFER = re.compile(r'^(BUF|HB)\w*_ASAP7_75t_\w+$')
 INVERTER = re.compile(r'^INV\w*_ASAP7_75t_\w+$')
-NAME = r'(\\\S+\s|[A-Za-z_][\w$]*(\s*\[\d+\])?)'
+CLOCK_GATE = re.compile(r'^ICG\w*_ASAP7_75t_\w+$')
+TIE = re.compile(r'^TIE(HI|LO)\w*_ASAP7_75t_\w+$')
+OUTPUT_PINS = ('Y', 'QN', 'Q', 'CON', 'SN', 'GCLK', 'H', 'L')
+CONSTANT = r"\d*'[bhdBHD][0-9a-fA-FxXzZ_]+"
+NAME = r'(\\\S+\s|[A-Za-z_][\w$]*(\s*\[\d+\])?|' + CONSTANT + ')'
 CONNECTION = re.compile(r'\.(\w+)\s*\(\s*' + NAME + r'\s*\)')
 
 
@@ -99,6 +103,74 @@ def trace(instances, assigns, chains):
     return results
 
 
+def trace_test_enable(instances, assigns, port):
+    """Source of each clock gate's SE pin, walking back through buffers and inverters."""
+    drivers = {}
+    loads = {}
+    for cell, name, pins in instances:
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers.setdefault(net, []).append((cell, name, pin, pins))
+            else:
+                loads.setdefault(net, []).append((cell, name, pin, pins))
+    sources = {}
+    for left, right in assigns:
+        sources.setdefault(left, []).append(right)
+
+    results = []
+    for cell, name, pins in instances:
+        if not CLOCK_GATE.match(cell):
+            continue
+        net = pins.get('SE')
+        stages = 0
+        inversions = 0
+        problem = None
+        while problem is None and net != port:
+            if net is None:
+                problem = 'is not connected'
+            elif re.fullmatch(CONSTANT, net):
+                problem = f'is tied to {net}'
+            elif net in sources:
+                if len(sources[net]) > 1:
+                    problem = f'net {net} is assigned more than once'
+                else:
+                    net = sources[net][0]
+            elif net not in drivers:
+                problem = f'net {net} is floating'
+            elif len(drivers[net]) > 1:
+                problem = f'net {net} has {len(drivers[net])} drivers'
+            else:
+                driver_cell, driver, _, driver_pins = drivers[net][0]
+                if TIE.match(driver_cell):
+                    problem = f'is tied by {driver_cell} {driver}'
+                elif BUFFER.match(driver_cell) or INVERTER.match(driver_cell):
+                    stages += 1
+                    inversions += 1 if INVERTER.match(driver_cell) else 0
+                    net = driver_pins.get('A')
+                else:
+                    problem = f'is driven by {driver_cell} {driver}'
+            if stages > 64:
+                problem = 'goes through more than 64 buffers'
+        if problem is None and inversions % 2:
+            problem = f'is {port} inverted ({inversions} inverters)'
+        results.append({'gate': name.lstrip('\\'), 'cell': cell, 'stages': stages, 'problem': problem,
+                        'clocks': clocks_registers(pins.get('GCLK'), loads)})
+    return sorted(results, key=lambda result: result['gate'])
+
+
+def clocks_registers(net, loads, depth=0):
+    """True if buffers and inverters alone lead from net to a clock pin of a register, memory or gate."""
+    if net is None or depth > 64:
+        return False
+    for cell, name, pin, pins in loads.get(net, []):
+        if pin == 'A' and (BUFFER.match(cell) or INVERTER.match(cell)):
+            if clocks_registers(pins.get('Y'), loads, depth + 1):
+                return True
+        elif pin == 'CLK' or pin.endswith('clk'):
+            return True
+    return False
+
+
 def reaches(net, end, loads, aliases, depth=0):
     """True if buffers and inverters alone lead from net to a scan input or to end."""
     if net is None or depth > 64:
@@ -129,6 +201,7 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--chains', type=int, help='number of chains (default: the width of scan_in)')
     parser.add_argument('--report', help='scan chain report of the layout, to compare lengths with')
+    parser.add_argument('--scan-enable', default='scan_en', help='scan enable port (default: scan_en)')
     parser.add_argument('--header', required=True, help='SystemVerilog include with the chains\' figures')
     arguments = parser.parse_args()
 
@@ -156,6 +229,29 @@ def main():
             print(f"FAIL chain {result['chain']}: netlist has {result['flops']} flops ({result['falling']} falling), "
                   f"report says {expected}")
             failed = True
+
+    # A gate ahead of a clock switch (the pulse gates) clocks no register itself, since the switch
+    # takes scan_clk in shift, so its SE may be tied. Every other gate must pass scan_en.
+    gates = trace_test_enable(instances, assigns, arguments.scan_enable)
+    if not gates:
+        print(f'FAIL scan-shift: no clock gate in {arguments.netlist}')
+        failed = True
+    print()
+    print(f"{'clock gate':<52} {'cell':<20} {'buffers':>7}  SE")
+    passing = 0
+    for gate in gates:
+        if gate['problem'] is None:
+            source = arguments.scan_enable
+            passing += 1
+        elif not gate['clocks'] and gate['problem'].startswith('is tied'):
+            source = f"{gate['problem'][3:]}, clocks no register"
+            passing += 1
+        else:
+            source = gate['problem']
+            print(f"FAIL clock gate {gate['gate']}: SE {gate['problem']}, not {arguments.scan_enable} through buffers")
+            failed = True
+        print(f"{gate['gate']:<52} {gate['cell']:<20} {gate['stages']:>7}  {source}")
+    print(f'clock gates: {len(gates)}, {passing} with their test enable as it should be')
 
     extra = sorted(set(report) - set(range(chains)))
     if extra:
