@@ -4,10 +4,11 @@
 
 # Levels
 # Release 1.0 is handed off from the layout in $(RESULT_DIR), which make builds. Release 1.1
-# (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1) and the 1.4 GHz grade (make handoff-1g4)
-# take the layout of their level as it stands in build/$(DESIGN)_<level>, and their read-backs
-# also look for the ports and the adc_clk period that flow/handoff_levels.tcl lists for them.
-HANDOFF_LEVELS := eco1 1g4
+# (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1), the 1.4 GHz grade (make handoff-1g4) and
+# release 1.3 (make handoff-lp) take the layout of their level as it stands in build/$(DESIGN)_<level>,
+# and their read-backs also look for the ports and the adc_clk period that flow/handoff_levels.tcl
+# lists for them.
+HANDOFF_LEVELS := eco1 1g4 lp
 HANDOFF_LEVEL :=
 ifeq ($(HANDOFF_LEVEL),)
 HANDOFF_LAYOUT := $(RESULT_DIR)
@@ -29,12 +30,15 @@ PYTHON_EXE ?= python3
 # Session settings of a level
 # Every session of the grade reads the constraints at the grade's adc_clk period, so the
 # stand-alone SDC and the timing models are those of 714.2 ps. The grade's layout is never
-# rebuilt from here, since that needs the whole of GRADE_LAYOUT_VARIABLES.
+# rebuilt from here, since that needs the whole of GRADE_LAYOUT_VARIABLES. Release 1.3 keeps the
+# periods of release 1.1 and reads only its own settings file.
 HANDOFF_ENVIRONMENT_1g4 = ADC_CLK_PERIOD=$(GRADE_PERIOD_PS) FLOW_GRADE=1g4
+HANDOFF_ENVIRONMENT_lp = FLOW_GRADE=lp
 HANDOFF_ENVIRONMENT = $(HANDOFF_ENVIRONMENT_$(HANDOFF_LEVEL))
 
 # Pins of an earlier release that the abstract must repeat, none for 1.0 and 1.1
 HANDOFF_PIN_REFERENCE_1g4 = $(ECO_RESULT_DIR)/9_final.def
+HANDOFF_PIN_REFERENCE_lp = $(ECO_RESULT_DIR)/9_final.def
 HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
 
 export HANDOFF_DIR HANDOFF_WORK HANDOFF_LEVEL
