@@ -82,6 +82,20 @@ lp-route: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
 lp-gds: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) gds
 
+# Trial tree
+# The tree after its stage, with placement parasitics, in func and capture at SS and in func at FF,
+# before the layout is routed
+LP_TRIAL_MODES := func:slow capture:slow func:fast
+
+.PHONY: lp-trial-tree
+lp-trial-tree: lp-cts
+	@for entry in $(LP_TRIAL_MODES); do \
+	  mode=$${entry%%:*}; corner=$${entry##*:}; \
+	  RESULT_DIR=$(LP_RESULT_DIR) FLOW_GRADE=lp TRIAL_MODE=$$mode TRIAL_CORNER=$$corner \
+	    $(PNR) scripts/trial_tree.tcl > $(LP_RESULT_DIR)/logs/trial_tree_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LP_RESULT_DIR)/logs/trial_tree_$${mode}_$$corner.log; exit 1; }; \
+	done; cat $(LP_RESULT_DIR)/reports/trial_tree.*.txt
+
 # Own checks of the level
 # The level is laid out by the stages, so its checks take the layout variables above, which keep
 # the stages' stamps. Its outline, pins and scan targets are judged against the final layout of

@@ -24,6 +24,8 @@ RULES = [
     (r'^u_halfband_decimator_(\d)\.even_line\[', r'hb\1.even_line', r'HB\1 even line'),
     (r'^u_halfband_decimator_(\d)\.(pair_sum|center)\[', r'hb\1.pair_sum', r'HB\1 pair sums and centre'),
     (r'^u_halfband_decimator_(\d)\.staged\[\d+\]\[(\d+)\]', r'hb\1.staged.\2', r'HB\1 tree stage'),
+    (r'^u_halfband_decimator_(\d)\.g_channel\[\d+\]\.g_level\[(\d+)\]\.g_node\[\d+\]\.g_register\.value\[',
+     r'hb\1.level.\2', r'HB\1 tree stage'),
     (r'^u_halfband_decimator_(\d)\.out_[iq]\[', r'hb\1.output', r'HB\1 outputs'),
     (r'^u_halfband_decimator_(\d)\.(pair_valid|tree_valid|out_valid)', r'hb\1.valid', r'HB\1 valid pipeline'),
     (r'^u_cic_decimator\.integrator\[\d+\]\[(\d+)\]', r'cic.integrator\1', 'CIC integrators'),
@@ -115,6 +117,12 @@ def assign_groups(flops):
             if match:
                 rows[instance] = match.expand(row)
                 labels[instance] = match.expand(label)
+                if '.level.' in rows[instance]:
+                    # release 1.3 names each node's register by its level, level 2(s + 1) or the last being stage s
+                    unit, level = rows[instance].split('.level.')
+                    stage = (int(level) - 1) // ADDS_PER_STAGE
+                    rows[instance] = f'{unit}.tree{stage}'
+                    labels[instance] = f'{labels[instance]} {stage}'
                 if '.staged.' in rows[instance]:
                     unit, node = rows[instance].split('.staged.')
                     staged[unit][instance] = int(node)
