@@ -71,8 +71,16 @@ while {[gets $definition line] >= 0} {
 close $definition
 set core [[block] getCoreArea]
 set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.4f %s, target %.2f +/- %.2f" $utilization $utilization_stage $target_utilization $utilization_tolerance]
+# A level laid out anew in an earlier outline did not size that outline, so only its upper bound
+# holds: fewer cells in the same core only leave more room.
+if {$base_dir eq "" && $reference_dir ne ""} {
+  verdict utilization [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+    [format "%.4f %s in the outline of %s, at most %.2f" $utilization $utilization_stage $reference_dir \
+      [expr {$target_utilization + $utilization_tolerance}]]
+} else {
+  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.4f %s, target %.2f +/- %.2f" $utilization $utilization_stage $target_utilization $utilization_tolerance]
+}
 
 # Placed design
 set die [[block] getDieArea]
