@@ -10,7 +10,7 @@ export NETLIST ?= $(SYNTH_NETLIST)
 export FLOW_SDC ?= constraints/flow.sdc
 export RESULT_DIR ?= build/$(DESIGN)
 export PLATFORM_DIR
-export SCAN_ORDER_REFERENCE
+export SCAN_ORDER_REFERENCE SCAN_LENGTH_REFERENCE
 LOG_DIR := $(RESULT_DIR)/logs
 STAMP_DIR := $(RESULT_DIR)/stamps
 GDS_MERGE ?= klayout
@@ -43,7 +43,7 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(FLOORPLAN
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(RESULT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(RESULT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(RESULT_DIR)/3_scan.odb))
-$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/4_place.odb $(SCAN_ORDER_REFERENCE)))
+$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/4_place.odb $(SCAN_ORDER_REFERENCE) $(SCAN_LENGTH_REFERENCE)))
 $(eval $(call layout_stage,6_cts,flow/cts.tcl,$(RESULT_DIR)/5_stitch.odb))
 $(eval $(call layout_stage,7_route,flow/route.tcl,$(RESULT_DIR)/6_cts.odb))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl,$(RESULT_DIR)/7_route.odb))

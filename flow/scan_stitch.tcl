@@ -118,7 +118,6 @@ if {$assigned != $scan_chain_count} {
 # share of that order, so that a chain covers one compact area.
 set dbu [[block] getDbUnitsPerMicron]
 set strip [expr {round(10.0 * $dbu)}]
-set chain_list {}
 foreach domain $scan_domains {
   set ordered {}
   foreach entry $flops($domain) {
@@ -128,11 +127,27 @@ foreach domain $scan_domains {
     lappend ordered [list $inst $falling $row $key]
   }
   set ordered [lsort -integer -index 3 $ordered]
-  set ordered [lsort -integer -index 2 $ordered]
+  set serpentine($domain) [lsort -integer -index 2 $ordered]
+}
+
+# Chains of a domain, as {domain centre members falling_count}, with the given lengths in
+# serpentine order or, with none given, equal shares
+proc domain_chains {domain lengths} {
+  set ordered $::serpentine($domain)
   set count [llength $ordered]
-  for {set index 0} {$index < $chains($domain)} {incr index} {
-    set first [expr {$index * $count / $chains($domain)}]
-    set last  [expr {($index + 1) * $count / $chains($domain) - 1}]
+  set chain_count $::chains($domain)
+  if {$lengths eq {}} {
+    for {set index 0} {$index < $chain_count} {incr index} {
+      lappend lengths [expr {($index + 1) * $count / $chain_count - $index * $count / $chain_count}]
+    }
+  }
+  if {[tcl::mathop::+ {*}$lengths] != $count} {
+    error "chains of $domain: lengths $lengths for $count flops"
+  }
+  set result {}
+  set first 0
+  foreach length $lengths {
+    set last [expr {$first + $length - 1}]
     set falling_part {}
     set rising_part {}
     foreach entry [lrange $ordered $first $last] {
@@ -142,6 +157,7 @@ foreach domain $scan_domains {
         lappend rising_part [lindex $entry 0]
       }
     }
+    set first [expr {$last + 1}]
 
     # Falling-edge flops lead, so that each bit moves one place per scan_clk cycle
     # without a lockup latch. The last flop must be no synchronizer's first stage.
@@ -150,23 +166,60 @@ foreach domain $scan_domains {
       incr end -1
     }
     if {$end < 0} {
-      error "chain $index of $domain has no rising-edge flop to end on"
+      error "a chain of $domain has no rising-edge flop to end on"
     }
     set last_flop [lindex $rising_part $end]
     set rising_part [concat [lreplace $rising_part $end $end] [list $last_flop]]
     set members [concat $falling_part $rising_part]
 
     # A domain with a kept order takes its chain as an earlier layout stitched it
-    if {[dict exists $scan_kept_orders $domain]} {
-      set members [kept_order $domain $members [dict get $scan_kept_orders $domain]]
+    if {[dict exists $::scan_kept_orders $domain]} {
+      set members [kept_order $domain $members [dict get $::scan_kept_orders $domain]]
     }
 
     set sum_x 0
     foreach inst $members {
       incr sum_x [lindex [centre $inst] 0]
     }
-    lappend chain_list [list $domain [expr {$sum_x / [llength $members]}] $members [llength $falling_part]]
+    lappend result [list $domain [expr {$sum_x / [llength $members]}] $members [llength $falling_part]]
   }
+  return $result
+}
+
+set chain_list {}
+foreach domain $scan_domains {
+  lappend chain_list {*}[domain_chains $domain {}]
+}
+
+# Kept lengths
+# With the chain lengths of an earlier layout, by scan port, each chain takes the length of the
+# port that its place gives it, and the ports are given again from the new chains.
+if {[llength $scan_kept_lengths] > 0} {
+  if {[llength $scan_kept_lengths] != $scan_chain_count} {
+    error "kept chain lengths: [llength $scan_kept_lengths] given for $scan_chain_count chains"
+  }
+  set by_place [lsort -integer -index 1 $chain_list]
+  foreach domain $scan_domains {
+    set lengths {}
+    foreach chain $chain_list {
+      if {[lindex $chain 0] eq $domain} {
+        lappend lengths [lindex $scan_kept_lengths [lsearch -exact $by_place $chain]]
+      }
+    }
+    set kept($domain) $lengths
+  }
+  set chain_list {}
+  foreach domain $scan_domains {
+    lappend chain_list {*}[domain_chains $domain $kept($domain)]
+  }
+  set given {}
+  foreach chain [lsort -integer -index 1 $chain_list] {
+    lappend given [llength [lindex $chain 2]]
+  }
+  if {$given ne $scan_kept_lengths} {
+    error "kept chain lengths: the ports would take $given, not $scan_kept_lengths"
+  }
+  puts "stitch: chain lengths by port kept: $given"
 }
 
 # Ports

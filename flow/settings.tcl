@@ -90,6 +90,8 @@ set scan_enable_port scan_en
 set scan_enable_fanout 24
 # Domains whose one chain keeps the order of an earlier layout, as domain and file (empty: none)
 set scan_kept_orders {}
+# Chain lengths by scan port that the stitch must give (empty: equal shares in each domain)
+set scan_kept_lengths {}
 set port_cell_ports {cnv_dither_* agc_*}
 # Synchronizer stages take the SLVT scan twin: its regeneration constant at SS is half that of
 # RVT (11 ps against 22.5 ps), which the upset rates of plan.rst need on adc_clk.

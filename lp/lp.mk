@@ -51,8 +51,10 @@ lp-synth: $(LP_SYNTH_NETLIST)
 LP_START_DEF := build/$(ECO_LEVEL)/9_final.def
 LP_FLOORPLAN := $(LP_DIR)/floorplan_start.tcl
 LP_SCAN_ORDER := $(LP_DIR)/scan_order_axi.txt
+LP_SCAN_LENGTHS := $(LP_DIR)/scan_lengths.txt
 LP_LAYOUT_VARIABLES := RESULT_DIR=$(LP_RESULT_DIR) NETLIST=$(LP_SYNTH_NETLIST) \
-  FLOW_GRADE=lp FLOORPLAN_START=$(LP_FLOORPLAN) SCAN_ORDER_REFERENCE=$(LP_SCAN_ORDER)
+  FLOW_GRADE=lp FLOORPLAN_START=$(LP_FLOORPLAN) SCAN_ORDER_REFERENCE=$(LP_SCAN_ORDER) \
+  SCAN_LENGTH_REFERENCE=$(LP_SCAN_LENGTHS)
 
 # Outline and pins of release 1.1
 $(LP_FLOORPLAN): $(ECO_RESULT_DIR)/9_final.odb scripts/def_floorplan.py
@@ -64,22 +66,27 @@ $(LP_SCAN_ORDER): $(ECO_RESULT_DIR)/9_final.odb scripts/scan_order.py
 	@mkdir -p $(dir $@)
 	python3 scripts/scan_order.py $(ECO_RESULT_DIR)/$(DESIGN).v --chain 15 -o $@
 
-lp-layout: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+# Chain lengths of release 1.1 by scan port
+$(LP_SCAN_LENGTHS): $(ECO_RESULT_DIR)/9_final.odb scripts/scan_order.py
+	@mkdir -p $(dir $@)
+	python3 scripts/scan_order.py $(ECO_RESULT_DIR)/$(DESIGN).v --lengths 16 -o $@
+
+lp-layout: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) final
 
-lp-place: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+lp-place: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) place
 
-lp-stitch: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+lp-stitch: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) stitch
 
-lp-cts: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+lp-cts: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) cts
 
-lp-route: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+lp-route: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) route
 
-lp-gds: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+lp-gds: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	@$(MAKE) --no-print-directory $(LP_LAYOUT_VARIABLES) gds
 
 # Trial tree
@@ -103,10 +110,10 @@ lp-trial-tree: lp-cts
 LP_CHECK_VARIABLES := $(LP_LAYOUT_VARIABLES) CHECK_DIR=build/checks-lp \
   CHECK_SOURCE_DIR=$(LP_SOURCE_DIR) CHECK_BENCH_DIR=$(LP_SOURCE_DIR)/tb CHECK_DESIGN=lp/design.json \
   CHECK_DEFINES=AGC_VALID CHECK_LIMITS=signoff/$(LP_LEVEL).limits.toml CHECK_REFERENCE_DIR=$(ECO_RESULT_DIR) \
-  METASTABILITY_SIGNOFF=build/signoff/$(LP_LEVEL)/timing/func/SS/sta.tsv
+  CHECK_CHAIN_LENGTHS=1 METASTABILITY_SIGNOFF=build/signoff/$(LP_LEVEL)/timing/func/SS/sta.tsv
 
 .PHONY: lp-checks
-lp-checks: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER)
+lp-checks: $(LP_SYNTH_NETLIST) $(LP_FLOORPLAN) $(LP_SCAN_ORDER) $(LP_SCAN_LENGTHS)
 	$(MAKE) --no-print-directory $(LP_CHECK_VARIABLES) own-checks clock-report check-floorplan
 
 # Layout picture of the level, from its final database

@@ -439,6 +439,31 @@ if {$chained != $scan_total} {
 verdict scan_chains [expr {[llength $problems] == 0}] \
   "$scan_chain_count chains, $chained of $scan_total scan flops; [join [lrange $problems 0 5] {; }]"
 
+# A level that takes an earlier layout's place keeps its chain length at every scan port
+if {$base_dir eq "" && $reference_dir ne "" && [setting CHECK_CHAIN_LENGTHS 0]} {
+  set length_report $reference_dir/reports/scan_chains.rpt
+  set differ {}
+  set read_lengths 0
+  if {[catch {open $length_report} stream]} {
+    lappend differ "no report $length_report"
+  } else {
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^(\d+)\s+\S+\s+(\d+)\s+\d+\s+\S+$} $line -> chain length]} {
+        incr read_lengths
+        set own [expr {[info exists chain_members($chain)] ? [llength $chain_members($chain)] : "none"}]
+        if {$own ne $length} {
+          lappend differ "chain $chain: $own, $length in the reference"
+        }
+      } elseif {[string trim $line] ne "" && ![regexp {^chain\s+domain} $line]} {
+        lappend differ "unparsed line in $length_report: $line"
+      }
+    }
+    close $stream
+  }
+  verdict chain_lengths [expr {$read_lengths == $scan_chain_count && [llength $differ] == 0}] \
+    "$read_lengths chains in $length_report, [llength $differ] differ [lrange $differ 0 3]"
+}
+
 set plain {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
