@@ -63,3 +63,25 @@ rancagua_adc_eco1,setup_slack_ns,0.023356
 rancagua_adc_eco1,synth_cells,44871
 rancagua_adc_eco1,timed_endpoints,75481
 rancagua_adc_eco1,wire_length_um,264598
+rancagua_adc_lp,bench_adc_cycles_per_output,8
+rancagua_adc_lp,bench_agc_latency_cycles,9
+rancagua_adc_lp,bench_idle_burst_end_ns,10513
+rancagua_adc_lp,bench_idle_burst_start_ns,7181
+rancagua_adc_lp,bench_idle_end_ns,3545
+rancagua_adc_lp,bench_idle_start_ns,213
+rancagua_adc_lp,bench_workload_end_ns,31198
+rancagua_adc_lp,bench_workload_start_ns,27556
+rancagua_adc_lp,cell_area_um2,8130.74
+rancagua_adc_lp,core_area_um2,19506.9
+rancagua_adc_lp,die_area_um2,20743.3
+rancagua_adc_lp,excepted_endpoints,1220
+rancagua_adc_lp,exceptions,38
+rancagua_adc_lp,hold_slack_ns,0.008576
+rancagua_adc_lp,max_delays_ns,13.833
+rancagua_adc_lp,period_ns,0.8333
+rancagua_adc_lp,power_mw,103.442
+rancagua_adc_lp,setup_slack_ns,0.030445
+rancagua_adc_lp,standard_cell_power_mw,26.707
+rancagua_adc_lp,synth_cells,42010
+rancagua_adc_lp,timed_endpoints,75523
+rancagua_adc_lp,wire_length_um,242144
