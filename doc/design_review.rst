@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by reading concrete cases through
 shown is listed here with its fix and the test or run that covers it. Rows R11 to R15 come from a second reading
 of the plan, and rows R16 to R23 from a reading of the landed repository, its runs and the characterization of the placed cells.
 Rows E1 to E4 come from the review of the release 1.1 plan, rows R24 and R25 from a reading of release 1.0,
-row R26 from the bench's capture run in the four-state simulator, and rows S1 to S4 from the review of the
-release 1.2 plan against the sign-off figures of release 1.1.
+row R26 from the bench's capture run in the four-state simulator, rows S1 to S4 from the review of the
+release 1.2 plan against the sign-off figures of release 1.1, and rows P1 to P4 from the review of the release
+1.3 plan against release 1.1's power report.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -188,4 +189,30 @@ release 1.2 plan against the sign-off figures of release 1.1.
                                                                        their places, and against
                                                                        both sides of the memory
                                                                        column.
+   P1   The half-bands are polyphase: their delay lines,     serious   The estimate is made per      sign-off goal
+        pair sums and outputs load on 30% of dsp_clk cycles            register group from its load  standard_cell_power_mw:
+        in HB1 and 15% in HB2, and their adder-tree stages             duty; each tree stage is      26.7 mW against 29.7
+        (about 2,400 flops) load on every cycle. Gating only           gated on the valid bit that   mW, run 13; measured-
+        what 1.1 holds saves about 5.1 mW against the 5.3 mW           feeds it; the lock-step bench first table, run 13;
+        that the goal needs.                                           compares such a stage in the  ``make lp-lockstep``
+                                                                       cycles that carry the bit.    and its broken copies
+   P2   A gate level balanced onto the converter output      serious   No gate in adc_clk: every     sign-off output setup
+        flops (265 ps to 267 ps at SS, +51 ps of slack)                group gate sits below the dsp of ``cnv_dither_*``
+        costs about 40 ps, or 70 ps where the gate adds a              root gate, so adc_clk's tree  and ``agc_*`` at SS;
+        buffer level: the outputs fall to +9 ps or below               and the converter-side port   clock report; ``make
+        zero, and adc_clk insertion can pass 350 ps.                   registers stay as in 1.1; the lp-trial-tree``, run 13
+                                                                       trial tree shows it before
+                                                                       routing.
+   P3   Reusing 1.1's design file points the sign-off at     serious   The level has its own design  the level's sign-off
+        1.1's patched copy: bench, coverage, mutants and the           file, equal to 1.1's in       bench, coverage,
+        rtl check would judge 1.1's RTL, and the gate                  clocks, bench, plusargs and   mutants and rtl
+        enables would never be mutated or covered, while a             workload, naming its own      checks on
+        SIGNOFF PASS claimed them.                                     patched sources; the          ``build/lp/src``,
+                                                                       ``[power]`` section is 1.1's. run 13
+   P4   Leaf clusters sized to 80 ps of skew also apply to   moderate  The plan states the port      sign-off clocks check,
+        dsp_clk, where the sign-off holds the stream port's            window of every port's        port-register windows
+        registers (head, head valid, drop count, and the dsp           registers (41.7 ps, 50 ps and in every mode, run 13
+        reset flop that qualifies ``m_axis_tvalid``) within            100 ps); the tree keeps 1.1's
+        50 ps of their mean; a reset flop placed for its               cluster settings, so no leaf
+        fanout on a leaf 60 ps away fails the clocks check.            is sized to the skew limit.
    ==== ==================================================== ========= ============================= ======================

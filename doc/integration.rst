@@ -246,6 +246,34 @@ The router's timer, with both corners in one session, reads the shift-mode hold 
 17 ps lower than the sign-off does (-12.1 ps against +4.2 ps). A top that times the block from the stand-alone
 SDC in such a session should expect that reading.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 with clock gates in the half-band decimators and takes 1.1's place in the
+receiver's top unchanged: the same outline, the same 406 signal pins with the same shapes, layers and places
+(the sign-off's frozen check of ``rancagua_adc_lp`` against 1.1's final DEF, and the read-back of ``make
+handoff-lp``), the same memories, modes, scan ports, chain count and pin map, and every port behaves as in 1.1
+in every cycle. The pin map and the timing at the ports are those of 1.1: the same clocks, port budgets and
+constraints, all met. ``make handoff-lp`` writes its views into ``build/handoff-lp/`` with the names of 1.0's. What differs from
+1.1, from run 13 (idle power from its own checks):
+
+========================= ==========================================================================================
+Item                      Release 1.3
+========================= ==========================================================================================
+Power                     103.4 mW in the sustained workload at TT (111.8 mW in 1.1), of which the standard cells
+                          take 26.7 mW (35.0 mW in 1.1); about 148 mA at 0.7 V (160 mA in 1.1)
+Idle power                2.41 mW of standard-cell power with both fast domains stopped (2.57 mW in 1.1), 9.0% of
+                          the workload's figure in the same check (7.3% in 1.1)
+Static drop               1.62% VDD and 1.74% VSS inside the block (2.36% and 2.07% in 1.1)
+Chip grid's share         0.64% x 103.4 / 111.8 = 0.59% to the block's pins, so block and chip together take 2.33%
+                          of the 3% (1.1: 3.00%)
+Clock gates               14 group gates (ICGx2 SLVT) below the dsp root gate, seven in each half-band decimator,
+                          clocking 6,126 of the block's 12,267 flops; adc_clk and axi_clk have no new gate
+Converter-side ports      output setup +72.5 ps at SS (+50.4 ps in 1.1); the port registers see adc_clk 231 ps
+                          after the pin at SS (248 ps in 1.1), within 3.3 ps of their mean
+Supply pins               1.1's M9 straps and ring, unchanged
+========================= ==========================================================================================
+
 What was not checked
 --------------------
 

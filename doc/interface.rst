@@ -19,6 +19,11 @@ everything on this page holds for release 1.2 with adc_clk at 1.4 GHz. The conve
 (inputs valid from 40 ps to 330 ps after the adc_clk pin's edge, outputs within 375 ps of it), and dsp_clk,
 axi_clk and scan_clk keep their periods.
 
+Release 1.3 is release 1.1 with less power in its standard cells. Every port of release 1.1, ``agc_valid``
+included, behaves as in release 1.1 in every cycle of every clock, with the same periods, latencies, pins,
+registers, modes and scan ports, so everything on this page holds for release 1.3 unchanged. Inside, the
+half-band registers run on gated clocks, as given in Clock gating.
+
 Ports
 -----
 
@@ -405,6 +410,33 @@ table or statistics entry) to its reset value.
 
 While the bridge is in reset, an access to the adc side is answered at once with SLVERR, reads 0 and reaches
 no register. From the first decision edge that passes (Leaving reset), accesses complete normally.
+
+Clock gating
+------------
+
+In release 1.3 each half-band decimator clocks its register groups through clock gates of its own, below the
+dsp root gate. A gate passes dsp_clk edges only in the cycles in which its group loaded in release 1.1, and a
+stage of the adder tree, which loaded on every cycle there, now loads only when the stage below it holds a
+valid value. Every value that release 1.1 reads from these registers is therefore the same, and so is every
+output. The enables come from registers of the dsp domain.
+
+.. table:: Group gates of each half-band decimator
+
+   ======================== ======================================== ===============================
+   Gate                     Registers                                Open on
+   ======================== ======================================== ===============================
+   ``u_odd_gate``           Odd delay line                           An odd input sample, or reset
+   ``u_even_gate``          Even delay line                          An even input sample, or reset
+   ``u_pair_gate``          Pair sums and center tap                 An odd input sample (start)
+   ``g_tree_gate[0]``       Adder-tree stage 0                       ``pair_valid``
+   ``g_tree_gate[s]``       Adder-tree stage s (1 and 2)             ``tree_valid[s - 1]``
+   ``u_out_gate``           ``out_i`` and ``out_q``                  The last ``tree_valid`` bit
+   ======================== ======================================== ===============================
+
+Every gate is open while ``scan_en`` is high, so shift clocks every flop and the chains keep their lengths, and
+in capture each gate follows its enable at speed. The delay lines clear on ``dsp_rst_n`` as before, since
+their gates are open during the dsp domain's reset. The other registers of the block keep the clocks of
+release 1.1.
 
 Test modes
 ----------

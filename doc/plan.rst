@@ -506,3 +506,68 @@ each rail, a goal of its sign-off configuration computed from the run's own figu
 their places, a further pair stands between each two of them, and a pair stands against each side of the
 memory column, where the rows beside the column had the longest way to a stack and the tree's leaf buffers
 gather.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 with its standard-cell power cut by at least 15%, from 34.98 mW to at most 29.7 mW
+on the sign-off workload at TT, and nothing else changed: every port behaves as in 1.1 in every cycle, adc_clk
+stays at 1.2 GHz, and the pins, outline, memories, modes and scan ports are 1.1's. The memories' 76.84 mW is
+an estimate that no change of the logic can move, so the goal counts ``power_mw - macro_power_mw``. The level
+is ``rancagua_adc_lp`` (top module ``rancagua_adc``). Its sources are ``rtl/`` with the 1.1 patches and its
+own RTL patch ``lp/rtl.patch``, applied to a copy under ``build/lp/``, and its design file ``lp/design.json``
+names that copy, so the bench, coverage, mutants and the rtl check judge the gated RTL. The bench, its
+plusargs and the workload are 1.1's. The level has its own synthesis and layout, in the outline and with the
+pins read from 1.1's final DEF.
+
+Measured first
+~~~~~~~~~~~~~~
+
+We split 1.1's sign-off power report by instance (``scripts/power_classes.py``) and counted each register
+group's load edges over the power window of the workload in the RTL (``make lp-load-duty``, a monitor bound
+into the locked bench). Of the 34.98 mW, the registers take 20.49 mW, the clock buffers 7.37 mW, the
+combinational cells 6.54 mW, the hold buffers 0.49 mW and leakage 0.06 mW. A flop that never toggles still
+costs 1.21 uW at 1 GHz (1.45 uW on adc_clk), so a register group that holds on most cycles spends most of its
+power on the clock. The two half-bands hold 6,138 flops and 8.0 mW. Their delay lines, pair sums and outputs
+load on 29.7% (HB1) and 14.8% (HB2) of dsp_clk cycles, and their adder-tree stages load on every cycle in 1.1,
+though only the values that carry a valid bit are read. A gate at each group's load duty is expected to save
+(1 - duty) of the group's clock-only power and of its share of the leaf buffers: 7.9 mW in the half-bands,
+0.56 mW in the FIFO words, 0.40 mW in the adc register file and under 0.25 mW in each other group. The lane
+pipelines (tuning correction and statistics, 3,352 flops) load on 99.4% of adc_clk cycles and gain nothing.
+The table per group is in run 13.
+
+Group gates
+~~~~~~~~~~~
+
+The half-bands alone reach the goal with room (about 27.1 mW expected), and every gate there sits on dsp_clk,
+away from the converter-side outputs that bind adc_clk's tree. We therefore gate the half-bands only. Each
+unit has seven gates: the odd and the even delay line, the pair sums with the center tap, each of the three
+registered adder-tree stages, and the outputs. The enables are the conditions on which the groups loaded in
+1.1, so the hold muxes go (42,010 cells at synthesis against 44,871). A tree stage is gated on the valid bit of the
+stage below it, so it holds in the cycles whose values 1.1 never read, and each stage's contents in the cycles
+that carry its valid bit are 1.1's. The gates are instances of ``group_clock_gate`` (ICGx2 SLVT, smaller than
+the root gates' ICGx4), with ``scan_en`` as test enable, and the delay lines' gates are open while the dsp
+domain is in reset, as the root gates are. The enables come from dsp registers through a few gates
+(``fifo_valid``, ``dsp_accept`` and the phase flop for HB1, ``hb1_valid`` for HB2). The tree registers became
+one register per node in the RTL, because a single array written on three gated clocks reads as a memory in
+the rtl check. The FIFO words and the adc register file would save about 1 mW more, but would put gates into
+adc_clk's tree; they are left for a later release.
+
+Tree and port windows
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder treats each gate as a sink of the dsp root gate's tree and builds a subtree below it, which
+it balances with the ungated sinks. A gate's clock pin sees the clock about 100 ps before its flops, so its
+enable loses that time, which dsp_clk's 1,000 ps easily covers. adc_clk has no gate, so the converter-side
+port registers keep 1.1's tree and arrival, and the converter outputs keep their slack. Sign-off holds every
+port's registers within 5% of their clock's period of their mean: 41.7 ps on the converter side, 50 ps at the
+stream port (the stream head, its valid, the drop count and the dsp reset flop that qualifies
+``m_axis_tvalid``) and 100 ps at the register port. Skew stays within 80 ps and insertion within 350 ps per
+fast domain in every mode. ``make lp-trial-tree`` shows these figures, the gated subtrees and the converter
+output slack on the tree with placement parasitics, before the layout is routed.
+
+The register port's chain keeps 1.1's order (``scripts/scan_order.py``), since its flops and their places
+are 1.1's. A capture leaves the axi domain as the shift left it, and the bench checks the AXI4-Lite handshake
+from the first axi_clk edge after ``scan_mode`` falls, before any reset. With the chain stitched by location
+in the new layout, 25 shift edges left BVALID and RVALID at 1 and the gate-level capture run failed; with
+1.1's order they come out of the shift as in 1.1.
