@@ -207,7 +207,7 @@ gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
 # Release 1.0 first, then the ECO level of release 1.1 on its final database, the 1.4 GHz grade and
 # the power-recovered release 1.3
-signoff: gds eco-gds grade-gds lp-gds
+signoff: gds eco-gds grade-gds lp-signoff-inputs
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
 	  signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES); eco_status=$$?; \

@@ -194,6 +194,11 @@ $(LP_CELLS): $(LP_SOURCE_DIR)/applied.txt scripts/liberty_models.py
 	@mkdir -p $(dir $@)
 	@python3 scripts/liberty_models.py $(TYPICAL_LIBS) --netlist $(LP_SOURCE_DIR)/rtl/clock_gate.sv -o $@
 
+# Everything the level's sign-off reads: the layout and GDS, and the renamed reference copy that its
+# configuration names for the lock-step bench
+.PHONY: lp-signoff-inputs
+lp-signoff-inputs: lp-gds $(LP_REFERENCE)
+
 .PHONY: lp-lockstep lp-lockstep-broken
 lp-lockstep: $(LP_REFERENCE) $(LP_CELLS)
 	@mkdir -p $(LP_LOCKSTEP_DIR)
