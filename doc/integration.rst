@@ -255,14 +255,14 @@ receiver's top unchanged: the same outline, the same 406 signal pins with the sa
 handoff-lp``), the same memories, modes, scan ports, chain count and pin map, and every port behaves as in 1.1
 in every cycle. The pin map and the timing at the ports are those of 1.1: the same clocks, port budgets and
 constraints, all met. ``make handoff-lp`` writes its views into ``build/handoff-lp/`` with the names of 1.0's. What differs from
-1.1, from run 13 (idle power from its own checks):
+1.1, from run 13 (idle power from the own checks of run 14, on the same layout):
 
 ========================= ==========================================================================================
 Item                      Release 1.3
 ========================= ==========================================================================================
 Power                     103.4 mW in the sustained workload at TT (111.8 mW in 1.1), of which the standard cells
                           take 26.7 mW (35.0 mW in 1.1); about 148 mA at 0.7 V (160 mA in 1.1)
-Idle power                2.41 mW of standard-cell power with both fast domains stopped (2.57 mW in 1.1), 9.0% of
+Idle power                2.30 mW of standard-cell power with both fast domains stopped (2.57 mW in 1.1), 8.6% of
                           the workload's figure in the same check (7.3% in 1.1)
 Static drop               1.62% VDD and 1.74% VSS inside the block (2.36% and 2.07% in 1.1)
 Chip grid's share         0.64% x 103.4 / 111.8 = 0.59% to the block's pins, so block and chip together take 2.33%

@@ -570,4 +570,6 @@ The register port's chain keeps 1.1's order (``scripts/scan_order.py``), since i
 are 1.1's. A capture leaves the axi domain as the shift left it, and the bench checks the AXI4-Lite handshake
 from the first axi_clk edge after ``scan_mode`` falls, before any reset. With the chain stitched by location
 in the new layout, 25 shift edges left BVALID and RVALID at 1 and the gate-level capture run failed; with
-1.1's order they come out of the shift as in 1.1.
+1.1's order they come out of the shift as in 1.1. Every scan port also keeps 1.1's chain length, so a tester's program sees
+the same chains: the stitch takes the lengths by port from 1.1's netlist and gives each chain the length of the
+port that its place selects.

@@ -21,6 +21,8 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 10   1.1, clean clone, both    6e62afa  +23.4      0       +9.4       0         0     10,639
 11   1.2 grade, 714.2 ps       ae312c4  +17.6      0       +4.2       0         0     10,684
 12   1.2, clean clone, three   1d9f8f7  +17.6      0       +4.2       0         0     10,684
+13   1.3 power, gated          ae0e2a6  +30.4      0       +8.6       0         0     10,378
+14   1.3, clean clone, four    ac74b74  +30.4      0       +8.6       0         0     10,378
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
@@ -29,4 +31,6 @@ the ECO level ``rancagua_adc_eco1``; its area adds the seven new cells to releas
 levels through ``make signoff`` and ``--release`` from a clean checkout; its release 1.0 level gave run 08's figures. Run 11 is the 1.4 GHz grade ``rancagua_adc_1g4`` at 714.2 ps; its
 layout was built from the settings of ``ae312c4``. Run 12 took all three
 levels through ``make signoff`` from a clean checkout and the grade through ``--release``; its figures are those
-of runs 08, 10 and 11.
+of runs 08, 10 and 11. Run 13 is release 1.3, ``rancagua_adc_lp``, with clock gates in the half-bands;
+its layout was built from the inputs of ``ae0e2a6``. Run 14 took all four levels through ``make signoff`` from a
+clean checkout and release 1.3 through ``--release``.

@@ -11,7 +11,8 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 ![layout](runs/layout.png)
 
-The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)) keeps this outline and these pins.
+The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)) and the power-recovered release 1.3
+([runs/layout_lp.png](runs/layout_lp.png)) keep this outline and these pins.
 
 ## Releases
 
@@ -20,13 +21,17 @@ The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)) ke
 | 1.0 | `6777898` | 08, clean clone | SIGNOFF PASS, also with `--release`; own checks pass | First release |
 | 1.1 | `6e62afa` | 10, clean clone | SIGNOFF PASS at both levels (29 and 30 checks), also with `--release`; own checks pass on both layouts | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
 | 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
+| 1.3 | `ac74b74` | 14, clean clone | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), 1.3 also with `--release`; own checks pass on all four layouts | Release 1.1 with its standard-cell power cut from 34.98 to 26.71 mW by 14 clock gates in the half-bands (level `rancagua_adc_lp`): every port as in 1.1 in every cycle, the same pins and outline, its own synthesis and layout |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
 `flow/agc_valid_eco.tcl` on the 1.0 final database; its configuration is `signoff/rancagua_adc_eco1.toml`. Release 1.2
 adds the grade's RTL patch `grade_1g4/rtl.patch` to that copy under `build/grade_1g4/`, synthesizes it at 714.2 ps
 and lays it out with the stages of 1.0 and the grade's settings (`flow/settings_1g4.tcl`), in the outline and with
-the pins of 1.1's final DEF; its configuration is `signoff/rancagua_adc_1g4.toml`.
+the pins of 1.1's final DEF; its configuration is `signoff/rancagua_adc_1g4.toml`. Release 1.3 adds its own RTL
+patch `lp/rtl.patch` to 1.1's copy under `build/lp/`, synthesizes it at 1.1's periods and lays it out with the
+stages of 1.0 and its settings (`flow/settings_lp.tcl`), in the outline and with the pins of 1.1's final DEF; its
+configuration is `signoff/rancagua_adc_lp.toml`.
 
 ## Targets and results
 
@@ -39,30 +44,35 @@ in run 09 ([runs/09_release_1_1_eco.rst](runs/09_release_1_1_eco.rst)). Release 
 commit `ae312c4`'s settings ([runs/11_release_1_2_grade.rst](runs/11_release_1_2_grade.rst)), which run 12, a fresh
 clone of `1d9f8f7` through `make signoff` at all three levels, `signoff run --release` on the grade and `make
 handoff-1g4`, repeated with the same final DEF ([runs/12_release_1_2_clean.rst](runs/12_release_1_2_clean.rst)).
-Runs are listed in [runs/runs.rst](runs/runs.rst).
+Release 1.3 figures come from run 13, the layout of commit `ae0e2a6`'s inputs
+([runs/13_release_1_3_lp.rst](runs/13_release_1_3_lp.rst)), which run 14, a fresh clone of `ac74b74` through
+`make signoff` at all four levels, `signoff run --release` on the level and `make handoff-lp`, repeated with the
+same final DEF ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)). Runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) |
-|---|---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) |
-| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |
-| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) |
-| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 |
-| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it |
-| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) |
-| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist |
-| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift |
-| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) |
+|---|---|---|---|---|---|
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) |
+| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) | 16.8 ps worst (adc_clk func, FF); each of the 14 gated subtrees within 6.3 ps |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean |
+| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 | 8 |
+| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it |
+| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) | 8.56% (2.30 mW of 26.91 mW; 1.1: 2.57 mW) |
+| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% | 10.06% |
+| Standard-cell power, workload at TT (`power_mw - macro_power_mw`) | 29.7 mW for 1.3 (85% of 1.1) | | 34.98 mW (111.82 mW in all) | | 26.71 mW (103.44 mW in all), 23.6% below 1.1 |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met | 1.62% VDD, 1.74% VSS |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
+| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift | 16 of 16 shift, with 1.1's length at every scan port; all 19 clock gates take scan_en |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz | 5.9 x 10^13 years for the block at SS |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS |
 
 ## Status
 
@@ -86,6 +96,16 @@ the abstract's pins equal to 1.1's, and CI passed from a fresh clone of `1d9f8f7
 0 failed, 848 s ([runs/12_release_1_2_clean.rst](runs/12_release_1_2_clean.rst)). No item is open: the project
 has no `signoff/pending` or `tb/pending` list.
 
+Closed for release 1.3 (run 14): from a fresh clone of `ac74b74` with an empty `build/`, `make signoff` gave
+SIGNOFF PASS for `rancagua_adc` (29 checks), `rancagua_adc_eco1` (30), `rancagua_adc_1g4` (30) and
+`rancagua_adc_lp` (30: the frozen check of outline, pins and pin order against 1.1's final DEF, equivalence with
+its own synthesis, the standard-cell power goal at 26.71 mW against 29.7 mW and the record among them), with
+run 12's three final DEFs and run 13's, and every own check passed on all four layouts (6,166 s). A second fresh
+clone of `ac74b74` gave SIGNOFF PASS with `signoff run --release` on release 1.3 (30 checks), `make handoff-lp`
+wrote and read back every view with the abstract's pins equal to 1.1's, and CI passed from a fresh clone of
+`ac74b74` with an empty HOME: 8 passed, 0 failed, 806 s ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)).
+No item is open in `signoff/pending`.
+
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
   RUNNING edge, which the register port cannot produce, so no test at the ports can catch it.
@@ -102,10 +122,21 @@ Open and known limits:
   shift, against the tester's strobe at the mean arrival, is +4.2 ps at FF.
 - The router's timer, with both corners in one session, reads that shift hold about 17 ps lower than the
   sign-off (-12.1 ps); the flow's own hold repair follows its timer, and a top timed the same way would too.
-- The access bridge answers an access with the response it already holds (OKAY for a read) when an adc reset
-  arrives after the acknowledge, where `interface.rst` says such an access completes with SLVERR. The bench
-  never resets in that window. It was found by reading the design for a surviving mutant and is neither
-  tested nor changed.
+- The access bridge at an adc reset is now specified by order at the axi end (`interface.rst`, Accesses caught
+  by an adc reset): an acknowledge seen first passes the real answer, a reset seen first gives SLVERR, and a
+  write answered with SLVERR may have landed. The RTL of every release already does this, and `make
+  lp-bridge-reset` covers both orders at 193 phases (810 accesses), so nothing is left for a functional ECO.
+  The bridge's own header comment still says that every access caught by a reset gets an error; the released
+  RTL is left unchanged for it.
+- Release 1.3's lock-step bench (`lp/tb/halfband_lockstep_tb.sv`, also `make lp-lockstep`) is an extra bench
+  of the level's sign-off, so it counts for coverage and mutants but not at a release, where the locked bench
+  alone binds. The bridge's bench (`make lp-bridge-reset`) builds the bridge without the block's top and runs
+  outside the sign-off command. With `scan_en`
+  high the pair, tree and output groups reload the values they hold, so a lost test enable on those gates is
+  invisible in simulation; the scan-shift check's trace of every gate's SE pin to `scan_en` covers it.
+- Release 1.3 gates the half-bands only. The FIFO words and the adc register file would save about 1 mW more,
+  but put gates into adc_clk's tree. Its idle ratio rose to 8.6%, since the workload fell more than idle
+  power, and its memory figure moved by 0.11 mW with the pins' activity; both are estimates as before.
 - The directed bench of the grade (`grade_1g4/tb/front_end_tb.sv`) counts for coverage and mutants, but not at
   a release; the grade's release bars rest on the locked bench alone.
 
@@ -115,6 +146,8 @@ The RTL is frozen at commit `a06cbf5`, the last change to `rtl/` (the third capt
 port's write priority came just before it, from the measured upset rate and from the bench). Later RTL changes
 need a reason from a report, a review or a failing test, and a run record that gives it. Release 1.2 changes only the
 front end, by the patch `grade_1g4/rtl.patch` of commit `068f6cf`, from the classes that run 11 measured.
+Release 1.3 changes only the half-band decimator, its clock-gate wrapper and their instantiation, by the patch
+`lp/rtl.patch`, from the power classes and load duties that run 13 measured.
 
 ## Layout of the repository
 
@@ -126,9 +159,10 @@ front end, by the patch `grade_1g4/rtl.patch` of commit `068f6cf`, from the clas
 | `constraints/` | SDC for func, shift and capture, the crossings, and the flow's and synthesis's own SDC |
 | `flow/` | One Tcl script per layout stage |
 | `scripts/` | The project's own checks, the layout picture and the metastability characterization |
-| `signoff/` | Sign-off configuration of the three levels, locked limits, open items |
+| `signoff/` | Sign-off configuration of the four levels, locked limits, open items |
 | `eco/` | Release 1.1: RTL, model and bench patches, the level's design file and make rules |
 | `grade_1g4/` | Release 1.2: the grade's RTL patch, design file, directed bench and make rules |
+| `lp/` | Release 1.3: the level's RTL patch with the group clock gates, design file, make rules and directed benches |
 | `doc/` | Specification (`interface.rst`), plan, review, integration notes |
 | `runs/` | Run table and records, layout picture |
 | `tools/` | Everything that names a particular synthesis, layout, simulation or equivalence tool |
@@ -145,17 +179,20 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, and for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off. CI runs it from `.ci/run`. |
+| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off, and the same steps for release 1.3. CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
 | `make own-checks` | Scan shift, capture, four-state start, every bench run with four states, idle ratio, SLVT share and metastability checks on the final layout |
-| `make signoff` | All three levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's synthesis and layout, then for each level the sign-off command, the project's own checks and the clock report |
+| `make signoff` | All four levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's and release 1.3's synthesis and layout, then for each level the sign-off command, the project's own checks and the clock report |
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database, with the clock arrival at the converter-side port registers |
 | `make grade-gds`, `make grade-checks` | The 1.4 GHz grade laid out into `build/rancagua_adc_1g4/`, then its own checks, clock report and floorplan check against the layout of release 1.1 |
 | `make grade-measure-first`, `make grade-classes`, `make grade-picture` | The failing classes of release 1.1's layout at 714.2 ps, the same classes on the grade's layout, and the grade's layout picture |
 | `make handoff`, `make handoff-eco1` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-eco1/`, each read back |
 | `make handoff-1g4` | The same views of the 1.4 GHz grade (`rancagua_adc_1g4`) into `build/handoff-1g4/`, from its layout as it stands, with adc_clk at 714.2 ps. The read-back also checks that the abstract's pins and size are those of release 1.1's final DEF |
+| `make lp-gds`, `make lp-checks`, `make lp-trial-tree`, `make lp-picture` | Release 1.3 laid out into `build/rancagua_adc_lp/`, its own checks with the floorplan and scan targets against 1.1, its trial tree at placement, and its layout picture |
+| `make lp-load-duty`, `make lp-lockstep`, `make lp-bridge-reset` | The load duty of each register group on the workload in 1.1's RTL, the lock-step bench of the gated half-bands beside 1.1's, and the access bridge at an adc reset in both orders; `make lp-lockstep-broken` and `make lp-bridge-reset-broken` show each bench failing on a broken copy |
+| `make handoff-lp` | The views of release 1.3 into `build/handoff-lp/`, read back, the abstract's pins against 1.1's final DEF |
 | `make picture` | The layout picture above, from the final database |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
