@@ -11,6 +11,7 @@ export FLOW_SDC ?= constraints/flow.sdc
 export RESULT_DIR ?= build/$(DESIGN)
 export PLATFORM_DIR
 export SCAN_ORDER_REFERENCE SCAN_LENGTH_REFERENCE
+export STITCH_START ?= 4_place
 LOG_DIR := $(RESULT_DIR)/logs
 STAMP_DIR := $(RESULT_DIR)/stamps
 GDS_MERGE ?= klayout
@@ -43,19 +44,22 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(FLOORPLAN
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(RESULT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(RESULT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(RESULT_DIR)/3_scan.odb))
-$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/4_place.odb $(SCAN_ORDER_REFERENCE) $(SCAN_LENGTH_REFERENCE)))
+# A layout with spare cells places them between global placement and the stitch (STITCH_START=4s_spares)
+$(eval $(call layout_stage,4s_spares,flow/spares.tcl,$(RESULT_DIR)/4_place.odb))
+$(eval $(call layout_stage,5_stitch,flow/scan_stitch.tcl,$(RESULT_DIR)/$(STITCH_START).odb $(SCAN_ORDER_REFERENCE) $(SCAN_LENGTH_REFERENCE)))
 $(eval $(call layout_stage,6_cts,flow/cts.tcl,$(RESULT_DIR)/5_stitch.odb))
 $(eval $(call layout_stage,7_route,flow/route.tcl,$(RESULT_DIR)/6_cts.odb))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl,$(RESULT_DIR)/7_route.odb))
 $(eval $(call layout_stage,9_final,flow/final.tcl,$(RESULT_DIR)/8_eco.odb))
 
-.PHONY: floorplan pdn scan place stitch cts route eco final gds ci-flow signoff picture check-floorplan clock-report FORCE
+.PHONY: floorplan pdn scan place spares stitch cts route eco final gds ci-flow signoff picture check-floorplan clock-report FORCE
 FORCE:
 
 floorplan: $(RESULT_DIR)/1_floorplan.odb
 pdn: $(RESULT_DIR)/2_pdn.odb
 scan: $(RESULT_DIR)/3_scan.odb
 place: $(RESULT_DIR)/4_place.odb
+spares: $(RESULT_DIR)/4s_spares.odb
 stitch: $(RESULT_DIR)/5_stitch.odb
 cts: $(RESULT_DIR)/6_cts.odb
 route: $(RESULT_DIR)/7_route.odb

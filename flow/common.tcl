@@ -255,3 +255,31 @@ proc port_flops {port_patterns} {
   }
   return [lsort -unique $flops]
 }
+
+# Spares
+# The count of spare cells that the spare stage recorded must stand after each later stage, every
+# one of them fixed and do-not-touch, with its tie nets do-not-touch. A layout without spares has no
+# record and no spare.
+proc check_spares {stage} {
+  set record [odb::dbIntProperty_find [block] spare_count]
+  set recorded [expr {$record eq "NULL" || $record eq "" ? 0 : [$record getValue]}]
+  set found 0
+  set loose {}
+  foreach inst [[block] getInsts] {
+    if {[regexp -- $::spare_pattern [$inst getName]]} {
+      incr found
+      if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+        lappend loose [$inst getName]
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    if {[regexp -- $::spare_pattern [$net getName]] && ![$net isDoNotTouch]} {
+      lappend loose [$net getName]
+    }
+  }
+  if {$found != $recorded || [llength $loose] > 0} {
+    error "spares after $stage: $found of $recorded, [llength $loose] not fixed or not do-not-touch [lrange $loose 0 4]"
+  }
+  puts "spares after $stage: $found of $recorded, all fixed and do-not-touch"
+}

@@ -168,4 +168,5 @@ report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_design_area >> $report
 
+check_spares 6_cts
 save_stage 6_cts

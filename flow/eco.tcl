@@ -34,4 +34,5 @@ extract_parasitics -ext_model_file $extraction_rules
 report_worst_slack -max -digits 1 > [stage_report eco_after.rpt]
 report_worst_slack -min -digits 1 >> [stage_report eco_after.rpt]
 
+check_spares 8_eco
 save_stage 8_eco

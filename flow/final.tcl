@@ -18,6 +18,7 @@ report_design_area > $report
 
 # Views
 # The database and DEF are written before extraction, which drops the router's patches.
+check_spares 9_final
 save_stage 9_final
 write_verilog -remove_cells [list {*}$fill_cells $tap_master] $result_dir/$design_name.v
 write_sdc $result_dir/$design_name.sdc

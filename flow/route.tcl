@@ -27,4 +27,5 @@ report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
+check_spares 7_route
 save_stage 7_route

@@ -2,7 +2,8 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage 4_place
+# A layout with spare cells starts from the stage that placed them
+open_stage [setting STITCH_START 4_place]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -37,7 +38,7 @@ foreach domain $scan_domains {
 }
 set unclocked {}
 foreach inst [[block] getInsts] {
-  if {![is_scan_flop [[$inst getMaster] getName]]} {
+  if {![is_scan_flop [[$inst getMaster] getName]] || [regexp -- $spare_pattern [$inst getName]]} {
     continue
   }
   set clocking [flop_clocking $inst]
@@ -364,4 +365,5 @@ report_wns -digits 1 >> $report
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+check_spares 5_stitch
 save_stage 5_stitch

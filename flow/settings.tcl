@@ -151,6 +151,13 @@ foreach flavour {R L SL} {
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Spare cells
+# Instances whose names match spare_pattern are spare cells for metal-only fixes. This one setting
+# keeps them out of the scan stitch and of the floorplan and scan check. A layout without spares
+# leaves spare_cells empty; the spare stage (flow/spares.tcl) then stops.
+set spare_pattern {^spare_}
+set spare_cells {}
+
 # Speed grades
 # A grade's own file changes the settings above for its layout (FLOW_GRADE=1g4: the 1.4 GHz grade).
 set flow_grade [setting FLOW_GRADE ""]

@@ -356,9 +356,10 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Spare flops are in no chain (spare_pattern, shared with the stitch)
 set scan_total 0
 foreach inst [[block] getInsts] {
-  if {[is_scan_flop [[$inst getMaster] getName]]} {
+  if {[is_scan_flop [[$inst getMaster] getName]] && ![regexp -- $spare_pattern [$inst getName]]} {
     incr scan_total
   }
 }
