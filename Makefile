@@ -236,3 +236,4 @@ include flow/handoff.mk
 include eco/eco.mk
 include grade_1g4/grade.mk
 include lp/lp.mk
+include spare/spare.mk
