@@ -102,10 +102,10 @@ clock-report: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/9_final.odb)
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_LOG_DIR := build/ci
-CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade,lp
+CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade,lp spare
 STITCHED_NETLIST := $(RESULT_DIR)/5_stitch.v
 
-.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade ci-lp stitched-netlist check-placed
+.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade ci-lp ci-spare stitched-netlist check-placed
 
 # Steps after the flow take its database as it stands. Two of them side by side would
 # otherwise both rebuild a failed stage into the same files.
@@ -185,6 +185,19 @@ ci-lp: lp-sources
 	    --out $(CI_SIGNOFF_DIR)/lp-early; layout=$$?; \
 	  test $$status -eq 0 -a $$four_state -eq 0 -a $$layout -eq 0
 
+# Release 1.4: the level's lock and design checks, then its placement through the spares and the
+# stitch with the placed checks and the spare inventory on the stitched layout, and its early sign-off.
+# It shares release 1.3's synthesis, bench and four-state steps, which ci-lp ran in the wave before.
+ci-spare: lp-sources
+	signoff run signoff/$(SPARE_LEVEL).toml -j $(TOOL_THREADS) --only lock,design --out $(CI_SIGNOFF_DIR)/spare; \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory spare-stitch && \
+	  $(MAKE) --no-print-directory $(SPARE_CHECK_VARIABLES) check-placed && \
+	  $(MAKE) --no-print-directory $(SPARE_CHECK_VARIABLES) SPARE_INVENTORY_STAGE=5_stitch spare-inventory && \
+	  signoff run signoff/$(SPARE_LEVEL).toml -j $(TOOL_THREADS) --early $(SPARE_RESULT_DIR)/5_stitch.def \
+	    --out $(CI_SIGNOFF_DIR)/spare-early; layout=$$?; \
+	  test $$status -eq 0 -a $$layout -eq 0
+
 # The stage writes its DEF beside the database, and the early run takes the DEF
 ci-early: $(RESULT_DIR)/5_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $(RESULT_DIR)/5_stitch.def --out $(CI_SIGNOFF_DIR)/early
@@ -209,9 +222,9 @@ $(RESULT_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
-# Release 1.0 first, then the ECO level of release 1.1 on its final database, the 1.4 GHz grade and
-# the power-recovered release 1.3
-signoff: gds eco-gds grade-gds lp-signoff-inputs
+# Release 1.0 first, then the ECO level of release 1.1 on its final database, the 1.4 GHz grade, the
+# power-recovered release 1.3 and release 1.4 with its spare cells
+signoff: gds eco-gds grade-gds lp-signoff-inputs spare-signoff-inputs
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
 	  signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES); eco_status=$$?; \
@@ -220,10 +233,13 @@ signoff: gds eco-gds grade-gds lp-signoff-inputs
 	  $(MAKE) --no-print-directory grade-checks; grade_own=$$?; \
 	  signoff run signoff/$(LP_LEVEL).toml -j $(SIGNOFF_CORES); lp_status=$$?; \
 	  $(MAKE) --no-print-directory lp-checks; lp_own=$$?; \
+	  signoff run signoff/$(SPARE_LEVEL).toml -j $(SIGNOFF_CORES); spare_status=$$?; \
+	  $(MAKE) --no-print-directory spare-checks; spare_own=$$?; \
 	  echo "sign-off $(DESIGN): $$status, own checks: $$own; sign-off $(ECO_LEVEL): $$eco_status, own checks: $$eco_own;" \
-	    "sign-off $(GRADE_LEVEL): $$grade_status, own checks: $$grade_own; sign-off $(LP_LEVEL): $$lp_status, own checks: $$lp_own"; \
+	    "sign-off $(GRADE_LEVEL): $$grade_status, own checks: $$grade_own; sign-off $(LP_LEVEL): $$lp_status, own checks: $$lp_own;" \
+	    "sign-off $(SPARE_LEVEL): $$spare_status, own checks: $$spare_own"; \
 	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0 -a $$grade_status -eq 0 -a $$grade_own -eq 0 \
-	    -a $$lp_status -eq 0 -a $$lp_own -eq 0
+	    -a $$lp_status -eq 0 -a $$lp_own -eq 0 -a $$spare_status -eq 0 -a $$spare_own -eq 0
 
 SIGNOFF_CORES ?= 8
 

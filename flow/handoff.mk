@@ -5,10 +5,10 @@
 # Levels
 # Release 1.0 is handed off from the layout in $(RESULT_DIR), which make builds. Release 1.1
 # (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1), the 1.4 GHz grade (make handoff-1g4) and
-# release 1.3 (make handoff-lp) take the layout of their level as it stands in build/$(DESIGN)_<level>,
+# releases 1.3 and 1.4 (make handoff-lp, make handoff-spare) take the layout of their level as it stands in build/$(DESIGN)_<level>,
 # and their read-backs also look for the ports and the adc_clk period that flow/handoff_levels.tcl
 # lists for them.
-HANDOFF_LEVELS := eco1 1g4 lp
+HANDOFF_LEVELS := eco1 1g4 lp spare
 HANDOFF_LEVEL :=
 ifeq ($(HANDOFF_LEVEL),)
 HANDOFF_LAYOUT := $(RESULT_DIR)
@@ -34,12 +34,18 @@ PYTHON_EXE ?= python3
 # periods of release 1.1 and reads only its own settings file.
 HANDOFF_ENVIRONMENT_1g4 = ADC_CLK_PERIOD=$(GRADE_PERIOD_PS) FLOW_GRADE=1g4
 HANDOFF_ENVIRONMENT_lp = FLOW_GRADE=lp
+HANDOFF_ENVIRONMENT_spare = FLOW_GRADE=spare
 HANDOFF_ENVIRONMENT = $(HANDOFF_ENVIRONMENT_$(HANDOFF_LEVEL))
 
 # Pins of an earlier release that the abstract must repeat, none for 1.0 and 1.1
 HANDOFF_PIN_REFERENCE_1g4 = $(ECO_RESULT_DIR)/9_final.def
 HANDOFF_PIN_REFERENCE_lp = $(ECO_RESULT_DIR)/9_final.def
-HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
+HANDOFF_PIN_REFERENCE_spare = $(ECO_RESULT_DIR)/9_final.def
+
+# A level with spare cells hands off its spare list too, written by the spare inventory from the
+# final DEF and netlist, and read back against that layout's spares
+HANDOFF_SPARE_LIST_spare = $(SPARE_RESULT_DIR)/spare_list.txt
+HANDOFF_SPARE_LIST = $(HANDOFF_SPARE_LIST_$(HANDOFF_LEVEL))HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
 
 export HANDOFF_DIR HANDOFF_WORK HANDOFF_LEVEL
 
@@ -101,5 +107,12 @@ handoff: $(HANDOFF_BUILD)
 	  $(call handoff_session,flow/handoff_check.tcl,check_sdc_$${mode}_original,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=original); \
 	  $(call handoff_session,flow/handoff_check.tcl,check_sdc_$$mode,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=standalone); \
 	done
+	@if [ -n "$(HANDOFF_SPARE_LIST)" ]; then \
+	  echo "handoff: spare list"; \
+	  $(MAKE) --no-print-directory $(SPARE_CHECK_VARIABLES) spare-inventory > $(HANDOFF_LOGS)/spare_inventory.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/spare_inventory.log; echo "handoff: the spare inventory failed"; exit 1; }; \
+	  cp $(HANDOFF_SPARE_LIST) $(HANDOFF_DIR)/$(DESIGN)_spares.txt; \
+	  python3 scripts/spare_list_check.py $(HANDOFF_DIR)/$(DESIGN)_spares.txt $(HANDOFF_LAYOUT)/9_final.def \
+	    > $(HANDOFF_LOGS)/check_spares.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/check_spares.log; exit $$status; fi
 	@ls -l $(HANDOFF_DIR)
 	@echo "handoff: every view written and read back in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start.txt) )) s"

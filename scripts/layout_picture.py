@@ -34,6 +34,8 @@ FILL = ("fill, tap and decap", "#ebebeb")
 STRAP_COLOUR = "#7f9cc8"
 STRAP_EDGE = "#cfdaea"
 MEMORY_FILL = "#fbfbfb"
+MARK_COLOUR = "#e0119d"
+MARK_MARGIN = 1.2
 OUTLINE_COLOUR = "#202020"
 CORE_COLOUR = "#9a9a9a"
 PIN_COLOUR = "#202020"
@@ -153,6 +155,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--height", type=int, default=800)
+    parser.add_argument("--mark", help="regular expression of instances to mark, such as ^spare_; "
+                        "their clusters (the name's first two parts) are drawn as enlarged boxes")
     args = parser.parse_args()
     start = time.time()
 
@@ -181,6 +185,8 @@ def main():
     area = collections.Counter()
     memories = []
     unit_seen = set()
+    marked = collections.defaultdict(db.Box)
+    mark = re.compile(args.mark) if args.mark else None
     for name, master, x, y, orient in design["components"]:
         if master not in sizes:
             fail(f"master {master} of {name} not in the LEFs")
@@ -192,6 +198,8 @@ def main():
                 fail(f"memory {name} has no lane in its name")
             memories.append((match.group(1), match.group(2), box))
             continue
+        if mark and mark.search(name):
+            marked["_".join(name.split("_")[:2])] += box
         group = group_of(name, master, prefixes)
         if "." in name:
             unit_seen.add(name.split(".", 1)[0])
@@ -214,6 +222,10 @@ def main():
               f"{100.0 * area[name] / area_total:5.1f}%")
     print(f"{FILL[0]:32} {len(boxes[FILL[0]]):7d}   (not counted)")
     print(f"{'memories':32} {len(memories):7d}")
+    if mark:
+        if not marked:
+            fail(f"no instance matches {args.mark}")
+        print(f"{'marked clusters':32} {len(marked):7d}")
 
     # Drawing, bottom to top: one layer per item, later layers on top
     layout = db.Layout()
@@ -255,6 +267,11 @@ def main():
         label.move(box.center() - label.bbox().center())
         memory_text.insert(label)
 
+    if marked:
+        mark_shapes = add_layer(MARK_COLOUR, edge=OUTLINE_COLOUR)
+        for box in marked.values():
+            mark_shapes.insert(box.enlarged(round(MARK_MARGIN * units), round(MARK_MARGIN * units)))
+
     pins = add_layer(PIN_COLOUR)
     pin_size = round(0.8 * units)
     for x, y in design["pins"]:
@@ -274,6 +291,8 @@ def main():
     entries = [(name, colour) for name, colour, _ in GROUPS] + [OTHER, FILL,
                                                                  ("memory", MEMORY_FILL),
                                                                  ("M8/M9 supply straps", STRAP_COLOUR)]
+    if marked:
+        entries.append((f"spare clusters ({len(marked)})", MARK_COLOUR))
     for row, (name, colour) in enumerate(entries):
         y = legend_y - row * pitch
         box = db.Box(legend_x, y, legend_x + swatch, y + swatch)

@@ -90,22 +90,25 @@ spare-probe: spare-stitch $(LP_REFERENCE)
 
 # Spare inventory
 # scripts/spare_flags.tcl writes the planned mix, ties, reach and clock roots, the recorded count and
-# the flags that a DEF lacks from the final database; scripts/spare_inventory.py checks the final DEF
-# and netlist against them and writes the spare list. Run with the level's check variables.
+# the flags that a DEF lacks from the database; scripts/spare_inventory.py checks the DEF and netlist
+# against them and writes the spare list. Run with the level's check variables, on the final layout or,
+# in CI, with SPARE_INVENTORY_STAGE=5_stitch on the stitched one and its netlist.
+SPARE_INVENTORY_STAGE ?= 9_final
 SPARE_INVENTORY_DIR = $(CHECK_DIR)/spare_inventory
 SPARE_CELL_LEFS := $(filter-out %asap7_tech_1x_201209.lef,$(LAYOUT_LEFS))
 SPARE_LIST = $(RESULT_DIR)/spare_list.txt
+SPARE_INVENTORY_NETLIST = $(if $(filter 9_final,$(SPARE_INVENTORY_STAGE)),$(RESULT_DIR)/$(DESIGN).v,$(RESULT_DIR)/$(SPARE_INVENTORY_STAGE).v)
 spare_inventory = python3 scripts/spare_inventory.py --def $(1) --netlist $(2) \
   --flags $(SPARE_INVENTORY_DIR)/spare_flags.txt --plan $(RESULT_DIR)/reports/spare_plan.rpt \
   --lef $(SPARE_CELL_LEFS) $(3)
 
 .PHONY: spare-inventory spare-inventory-broken
-spare-inventory: $(RESULT_DIR)/9_final.odb
+spare-inventory: $(RESULT_DIR)/$(SPARE_INVENTORY_STAGE).odb $(if $(filter 9_final,$(SPARE_INVENTORY_STAGE)),,$(SPARE_INVENTORY_NETLIST))
 	@mkdir -p $(SPARE_INVENTORY_DIR)
-	@SPARE_FLAGS=$(SPARE_INVENTORY_DIR)/spare_flags.txt $(PNR) scripts/spare_flags.tcl \
+	@SPARE_STAGE=$(SPARE_INVENTORY_STAGE) SPARE_FLAGS=$(SPARE_INVENTORY_DIR)/spare_flags.txt $(PNR) scripts/spare_flags.tcl \
 	  > $(SPARE_INVENTORY_DIR)/spare_flags.log 2>&1 || { tail -5 $(SPARE_INVENTORY_DIR)/spare_flags.log; \
-	  echo "FAIL spare-inventory: no flags from the final database"; exit 1; }
-	@$(call spare_inventory,$(RESULT_DIR)/9_final.def,$(RESULT_DIR)/$(DESIGN).v,--report $(SPARE_LIST)) \
+	  echo "FAIL spare-inventory: no flags from the $(SPARE_INVENTORY_STAGE) database"; exit 1; }
+	@$(call spare_inventory,$(RESULT_DIR)/$(SPARE_INVENTORY_STAGE).def,$(SPARE_INVENTORY_NETLIST),$(if $(filter 9_final,$(SPARE_INVENTORY_STAGE)),--report $(SPARE_LIST))) \
 	  > $(SPARE_INVENTORY_DIR)/inventory.log 2>&1; status=$$?; cat $(SPARE_INVENTORY_DIR)/inventory.log; exit $$status
 
 # The inventory on three bad copies of the final DEF and netlist: a corner cluster removed, a spare
