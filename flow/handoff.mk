@@ -45,7 +45,8 @@ HANDOFF_PIN_REFERENCE_spare = $(ECO_RESULT_DIR)/9_final.def
 # A level with spare cells hands off its spare list too, written by the spare inventory from the
 # final DEF and netlist, and read back against that layout's spares
 HANDOFF_SPARE_LIST_spare = $(SPARE_RESULT_DIR)/spare_list.txt
-HANDOFF_SPARE_LIST = $(HANDOFF_SPARE_LIST_$(HANDOFF_LEVEL))HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
+HANDOFF_SPARE_LIST = $(HANDOFF_SPARE_LIST_$(HANDOFF_LEVEL))
+HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
 
 export HANDOFF_DIR HANDOFF_WORK HANDOFF_LEVEL
 
