@@ -85,3 +85,25 @@ rancagua_adc_lp,standard_cell_power_mw,26.707
 rancagua_adc_lp,synth_cells,42010
 rancagua_adc_lp,timed_endpoints,75523
 rancagua_adc_lp,wire_length_um,242144
+rancagua_adc_spare,bench_adc_cycles_per_output,8
+rancagua_adc_spare,bench_agc_latency_cycles,9
+rancagua_adc_spare,bench_idle_burst_end_ns,10513
+rancagua_adc_spare,bench_idle_burst_start_ns,7181
+rancagua_adc_spare,bench_idle_end_ns,3545
+rancagua_adc_spare,bench_idle_start_ns,213
+rancagua_adc_spare,bench_workload_end_ns,31198
+rancagua_adc_spare,bench_workload_start_ns,27556
+rancagua_adc_spare,cell_area_um2,8247.77
+rancagua_adc_spare,core_area_um2,19506.9
+rancagua_adc_spare,die_area_um2,20743.3
+rancagua_adc_spare,excepted_endpoints,1220
+rancagua_adc_spare,exceptions,38
+rancagua_adc_spare,hold_slack_ns,0.009766
+rancagua_adc_spare,max_delays_ns,13.833
+rancagua_adc_spare,period_ns,0.8333
+rancagua_adc_spare,power_mw,103.353
+rancagua_adc_spare,setup_slack_ns,0.026742
+rancagua_adc_spare,standard_cell_power_mw,26.6226
+rancagua_adc_spare,synth_cells,42010
+rancagua_adc_spare,timed_endpoints,75523
+rancagua_adc_spare,wire_length_um,243463
