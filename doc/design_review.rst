@@ -6,8 +6,9 @@ shown is listed here with its fix and the test or run that covers it. Rows R11 t
 of the plan, and rows R16 to R23 from a reading of the landed repository, its runs and the characterization of the placed cells.
 Rows E1 to E4 come from the review of the release 1.1 plan, rows R24 and R25 from a reading of release 1.0,
 row R26 from the bench's capture run in the four-state simulator, rows S1 to S4 from the review of the
-release 1.2 plan against the sign-off figures of release 1.1, and rows P1 to P4 from the review of the release
-1.3 plan against release 1.1's power report.
+release 1.2 plan against the sign-off figures of release 1.1, rows P1 to P4 from the review of the release
+1.3 plan against release 1.1's power report, and rows Q1 to Q4 from the review of the release 1.4 plan for
+spare cells.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -215,4 +216,34 @@ release 1.2 plan against the sign-off figures of release 1.1, and rows P1 to P4 
         reset flop that qualifies ``m_axis_tvalid``) within            100 ps); the tree keeps 1.1's
         50 ps of their mean; a reset flop placed for its               cluster settings, so no leaf
         fanout on a leaf 60 ps away fails the clocks check.            is sized to the skew limit.
+   Q1   Spares placed before the stitch: the stitch collects serious   One shared setting,           the layout reaching
+        every scan flop and stops on one without a                     spare_pattern, keeps spare_*  the stitch; floorplan
+        functional clock, and the floorplan and scan check             out of the stitch and out of  and scan check, 16
+        counts every scan flop as one that must be chained,            the floorplan and scan check; chains at 1.1's
+        so spare scan flops fail both.                                 the inventory shows every     lengths with 12,251 of
+                                                                       spare flop out of every       12,251 scan flops;
+                                                                       chain.                        spare inventory clocks
+                                                                                                     item, run 15
+   Q2   A spare flop with its clock tied low is an unclocked serious   Each spare flop hangs on the  sign-off probe
+        register: the sign-off's constraints check fails and           ungated net after its         (structure, equiv,
+        has no allow list, and CI's placed check flags it              region's root gate before the rtl, early
+        too.                                                           tree is built, with D, SI and constraints) and CI's
+                                                                       SE on tie-low; the tree       placed check on the
+                                                                       balances it.                  stitched layout; the
+                                                                                                     level's sign-off, run
+                                                                                                     15
+   Q3   A fixed status stops moves, not deletion: design and serious   Every spare, tie cell and tie stage counts 910 of
+        timing repair remove idle buffers and resize cells,            net is do-not-touch from      910 after each stage;
+        so a spare buffer with a tied input and an open                creation; the stage records   spare inventory
+        output would vanish and clusters would ship                    the count, and the stitch,    clusters and
+        incomplete.                                                    tree, routing, ECO and final  protection items on
+                                                                       stages stop on any change.    the final DEF and
+                                                                                                     netlist, run 15
+   Q4   A 20 um grid leaves the farthest cell exactly 20 um  moderate  Tiles sized so that half a    spare inventory reach
+        away, so snapping to rows or a cluster's own size              tile's width plus half its    item (farthest cell
+        breaks the reach rule; and the strips beside the               height plus 2 um stays within 16.9 um), seen failing
+        macro column need more clusters than a plain count             20 um: 3 x 8 west, 4 x 9 east with a corner cluster
+        of the core gives.                                             and five clusters in the      removed, run 15
+                                                                       column's rows, 65 clusters
+                                                                       and 910 cells.
    ==== ==================================================== ========= ============================= ======================

@@ -274,6 +274,68 @@ Converter-side ports      output setup +72.5 ps at SS (+50.4 ps in 1.1); the por
 Supply pins               1.1's M9 straps and ring, unchanged
 ========================= ==========================================================================================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with 65 clusters of spare cells for metal-only fixes, and takes 1.3's place in the
+receiver's top unchanged: the same outline and the same 406 signal pins with the same shapes, layers and places
+(the sign-off's frozen check of ``rancagua_adc_spare`` against 1.1's final DEF, and the read-back of ``make
+handoff-spare``), the same memories, modes, scan ports, chain count and chain lengths, and every port behaves as
+in 1.3 in every cycle. ``make handoff-spare`` writes its views into ``build/handoff-spare/`` with the names of
+1.0's, and the spare list ``rancagua_adc_spares.txt``. What differs from 1.3, from run 15 (its sign-off with
+``--record`` and own checks, on the final DEF that the clean run repeats):
+
+========================= ==========================================================================================
+Item                      Release 1.4
+========================= ==========================================================================================
+Spare cells               65 clusters of 14 cells (910 cells): an SDFHx1 scan flop, NAND2x1, AND2x2, two NOR2x1, two
+                          INVx1, AO32x1, OAI22x1, XOR2x1, BUFx2 and BUFx12f, with a TIEHIx1 and a TIELOx1; every
+                          standard cell lies within 16.9 um (Manhattan, centre to centre) of a complete cluster
+Spare flops               clocked by the tree from the root of their region's domain: 30 on adc_clk, 34 on dsp_clk,
+                          one on axi_clk beside the register port; D, SI and SE on tie-low; in no chain
+Power                     103.4 mW in the sustained workload at TT (103.4 mW in 1.3), of which the standard cells
+                          take 26.6 mW (26.7 mW in 1.3) and the spares 0.085 mW, nearly all of it the 65 spare
+                          flops' clock pins; about 148 mA at 0.7 V
+Static drop               2.28% VDD and 1.88% VSS inside the block (1.62% and 1.74% in 1.3); the VDD peak lies at a
+                          leaf buffer of the memories' clock at the west end of the east rows, beside the memory
+                          column, where 1.3 had its VSS peak
+Chip grid's share         0.64% x 103.4 / 111.8 = 0.59% to the block's pins, so block and chip together take 2.87%
+                          of the 3% (1.3: 2.33%)
+Supply pins               1.1's M9 straps and ring, unchanged
+========================= ==========================================================================================
+
+Metal-only fixes with the spares
+--------------------------------
+
+A later fix changes only the signal wiring: the wires on M2 to M7 and the vias V1 to V6 between them. Every cell
+stays where it is, spares and fill included, and so do the layers below (the cells' M1, V0, the gates, the active
+areas and the threshold implants), the taps and the supply on M8 and M9. A release made so can be compared with
+this layout by the sign-off's ``[frozen]`` check, keeping ``base_layers`` (the same cells in the same places, fill
+too), ``pins``, ``pin_order`` and ``outline``. All spares match the one pattern ``spare_*`` for its ``except``.
+
+The spare list gives each spare's instance, type, cluster, cell, the centre of its place, the tie cell that
+holds its inputs and, for a flop, its clock domain. A fix takes the spares of the cluster nearest the logic it
+changes; every standard cell has a complete cluster within 20 um.
+
+- Freeing an input. Each spare input hangs on its cluster's tie net (``spare_<cluster>_high`` or
+  ``spare_<cluster>_low``), a wire from the tie cell to the pin. Cut that wire at the pin and route the new
+  signal to it. The tie cell keeps driving the cluster's other inputs, and an unused input stays tied.
+- Using an output. Spare outputs are open. Route the output to the loads that the fix gives it.
+- Flags. The spares, their tie cells and the tie nets are fixed and do-not-touch in the database, so that repair
+  cannot remove them. An ECO script lifts do-not-touch only on the nets and pins it edits.
+- Using a spare flop. It is already a sink of its domain's tree, on a leaf, so a fix adds no sink to any tree.
+  Free D and route the new data to it, and take its output from QN (the flop has no Q). Choose a flop of the
+  domain of the logic it joins, since a flop on another domain would add a crossing.
+- Putting a spare flop into a chain. Cut SE and SI from tie-low. Join SE to the chain's ``scan_en`` net, and
+  SI to the QN of the chain's flop before it, and take its QN to the next flop's SI or to the scan port's
+  buffer. The chain must be one of the flop's own domain, with any falling-edge flops ahead of the rising-edge
+  ones. It then grows by one flop, which the tester's program must take. A flop left out of scan is not tested.
+- Timing. The spares are RVT. A fix's paths are timed in every mode and corner as any other, and a spare buffer
+  (BUFx12f) can drive across the block.
+
+The spare inventory (``make spare-inventory``) as it stands expects every spare unused, so a release that uses
+spares has to give it the list of those it used.
+
 What was not checked
 --------------------
 

@@ -573,3 +573,122 @@ in the new layout, 25 shift edges left BVALID and RVALID at 1 and the gate-level
 1.1's order they come out of the shift as in 1.1. Every scan port also keeps 1.1's chain length, so a tester's program sees
 the same chains: the stitch takes the lengths by port from 1.1's netlist and gives each chain the length of the
 port that its place selects.
+
+Release 1.4
+-----------
+
+Every release so far changed the base layers, so a fix found after a tape-out would need a full mask set.
+Release 1.4 is release 1.3 with clusters of spare cells placed through the standard-cell area, so that a
+later change of function or a timing fix can be made in the metal layers alone. Nothing else changes: the
+RTL and synthesis are 1.3's, every port behaves as in 1.3 in every cycle, adc_clk stays at 1.2 GHz, and the
+pins, outline, memories, modes, scan ports and chain lengths are 1.1's. The level is ``rancagua_adc_spare``
+(top module ``rancagua_adc``). Its design file, power window, crossings and extra bench are 1.3's, and its
+``files.synth`` is 1.3's netlist. The layout is a full layout of that netlist with 1.3's settings
+(``flow/settings_spare.tcl`` reads ``flow/settings_lp.tcl`` first), not an ECO on 1.3's routed database.
+
+Spare stage
+~~~~~~~~~~~
+
+A stage of its own, ``4s_spares`` (``flow/spares.tcl``), runs between global placement and the scan stitch.
+It places every cluster on free sites of three adjacent rows, clear of taps, macros and the converter-side
+fence, and gives each spare, tie cell and tie net a fixed status and the do-not-touch flag at creation. Timing
+and design repair remove idle buffers and resize cells, and a fixed status alone stops only moves, so the flag
+keeps the clusters whole. The stage records its spare count in the database. The stitch, the tree, hold repair,
+routing and fill all see the spares, and the stitch and every later stage compare the count with the record
+and stop on a missing, moved or unflagged spare. Layouts without spares skip the stage (``STITCH_START``) and
+rebuild to their earlier final DEFs.
+
+Mix
+~~~
+
+Each cluster holds one of each spare type and its own tie-high and tie-low cell, 14 cells in all, in RVT like
+three quarters of 1.3's cells. The planning mix was a scan flop, two NAND2, two NOR2, two inverters, an AOI22,
+an OAI22, an XOR2 and two buffers. The cell histogram of 1.3's final netlist (48,126 cells) confirms most of it:
+
+- Scan flops: rising-edge SDFH for 12,071 of its 12,251 flops, so the spare flop is an SDFHx1.
+- Inverters: 11,972; NOR2: 2,245; OAI22: 753; XOR2: 675 (and 241 XNOR2); buffers: 3,788. These types stay.
+- NAND2: only 168, against 1,135 AND2. Synthesis maps to non-inverting gates here, so one NAND2 becomes an
+  AND2x2. One NAND2 stays as the universal gate.
+- AOI22: only 32. The AO32 (3,561 uses) is the synthesis's select and hold gate, the gate that a change of a
+  load condition or a select most likely needs, so the AOI22 becomes an AO32x1.
+- The strong buffer is a BUFx12f, which drives across the block; the other is a BUFx2.
+
+Ties
+~~~~
+
+Every spare gate input is tied through its cluster's tie cells, never to a rail, so a fix frees an input by
+cutting one wire. The flop's D, scan input and scan enable sit on tie-low, so that it loads a constant and
+stays out of scan. The gates' inputs are shared out between the two ties (11 on tie-high, 15 on tie-low).
+Outputs are left open.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+Every standard cell must lie within 20 um (Manhattan, centre to centre) of a complete cluster. A cluster sits
+at the centre of a tile, so the farthest point of a tile lies half its width plus half its height away, and the
+stage requires that sum plus a 2 um margin for the cluster's snap to rows and sites to stay within 20 um. The
+macro column stands at 41.1 to 60.9 um, not in the middle of the core, so the strips beside it are 38.9 um
+(west) and 63.3 um (east) wide. The plan's estimate was 49 and 53 um.
+
+- West strip: 3 x 8 tiles of 13.0 x 20.0 um (16.5 um to the farthest point). The eight rows put two cluster
+  rows on each lane's band of 40 um.
+- East strip: 4 x 9 tiles of 15.8 x 17.8 um (16.8 um). The CIC, the FIFO, the half-bands and both ports hold
+  2.9 cells a square micron there, against 2.4 in the west, so this strip takes the ninth row. That brings its
+  clusters from about 900 to about 800 cells each.
+- Macro column: the five runs of full-width rows between and beyond the memories hold 1,150 cells at global
+  placement. Without clusters of their own, 312 cells of the final layout would lie beyond 20 um of every
+  strip cluster, the farthest 24.3 um. Each run therefore takes a cluster of its own.
+
+That makes 65 clusters and 910 cells, against about 54 and 800 planned. The difference is the column's cells
+and the uneven strips.
+
+Spare flops
+~~~~~~~~~~~
+
+A flop with a tied clock is an unclocked register, which the sign-off's constraints check does not allow. Each
+spare flop therefore hangs on the ungated net after its region's root gate before the tree is built:
+``u_adc_root_gate`` for adc_clk, ``u_dsp_root_gate`` for dsp_clk, and the axi clock mux's output for axi_clk.
+The tree balances it like any ungated sink. A cluster takes the domain that clocks the most flops within reach
+of its centre. The register port lies among the stream port's dsp_clk logic, so axi_clk would get no cluster
+that way. A domain left without a cluster therefore takes the cluster where its share of the flops in reach is
+largest. The result is 30 clusters on adc_clk, 34 on dsp_clk and one, beside the register port, on axi_clk.
+A later fix uses a spare flop without adding a sink to any tree.
+
+Scan
+~~~~
+
+One shared setting, ``spare_pattern`` (``^spare_``) in ``flow/settings.tcl``, keeps spare flops out of the
+stitch and out of the floorplan and scan check. The 16 chains keep 1.1's length at every scan port and hold
+all 12,251 functional scan flops.
+
+Names
+~~~~~
+
+Spares are named ``spare_<cluster>_<type>`` (for example ``spare_c07_nand2``), and their tie nets
+``spare_<cluster>_high`` and ``spare_<cluster>_low``. One pattern then names them all, in sign-off exceptions
+and in a later ``[frozen]`` except.
+
+Sign-off
+~~~~~~~~
+
+The sign-off command was probed at the first stitched database with spares: structure, equiv and rtl on the
+stitched DEF, the constraints by the early sign-off, and CI's placed check (run 15). The structure check
+accepts the spares without an ``[[allow]]`` entry. It reports no constant output or unread input for them,
+since their outputs connect to no net. An entry naming ``spare_*`` would match nothing and fail, so the
+configuration has none.
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+``make spare-inventory`` (``scripts/spare_inventory.py``, with flags that ``scripts/spare_flags.tcl`` reads from
+the final database) checks the final DEF and netlist:
+
+- every cluster's count and mix, against the count that the spare stage recorded;
+- the reach from every standard cell to a complete cluster;
+- every spare input on its own cluster's tie, and no spare output loaded;
+- each spare flop's clock from its cluster's root through buffers only, and no chain through a spare;
+- fixed status and do-not-touch.
+
+``make spare-inventory-broken`` runs it on three bad copies (a corner cluster removed, a spare input left
+floating, a spare output loaded), and each must fail its own item. The spare list that the hand-off carries
+comes from the same script.
