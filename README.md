@@ -11,8 +11,9 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 ![layout](runs/layout.png)
 
-The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)) and the power-recovered release 1.3
-([runs/layout_lp.png](runs/layout_lp.png)) keep this outline and these pins.
+The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)), the power-recovered release 1.3
+([runs/layout_lp.png](runs/layout_lp.png)) and release 1.4 with its 65 spare clusters for metal-only fixes
+([runs/layout_spare.png](runs/layout_spare.png), clusters marked) keep this outline and these pins.
 
 ## Releases
 
@@ -179,11 +180,11 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off, and the same steps for release 1.3. CI runs it from `.ci/run`. |
+| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off, the same steps for release 1.3, and for release 1.4 the lock and design checks, its placement through the spare stage and the scan stitch with the placed checks and the spare inventory, and its early sign-off (it shares 1.3's synthesis and bench steps). CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
 | `make own-checks` | Scan shift, capture, four-state start, every bench run with four states, idle ratio, SLVT share and metastability checks on the final layout |
-| `make signoff` | All four levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's and release 1.3's synthesis and layout, then for each level the sign-off command, the project's own checks and the clock report |
+| `make signoff` | All five levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's and release 1.3's synthesis and layout, release 1.4's layout, then for each level the sign-off command, the project's own checks and the clock report (and for 1.4 the spare inventory) |
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database, with the clock arrival at the converter-side port registers |
 | `make grade-gds`, `make grade-checks` | The 1.4 GHz grade laid out into `build/rancagua_adc_1g4/`, then its own checks, clock report and floorplan check against the layout of release 1.1 |
@@ -193,6 +194,9 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make lp-gds`, `make lp-checks`, `make lp-trial-tree`, `make lp-picture` | Release 1.3 laid out into `build/rancagua_adc_lp/`, its own checks with the floorplan and scan targets against 1.1, its trial tree at placement, and its layout picture |
 | `make lp-load-duty`, `make lp-lockstep`, `make lp-bridge-reset` | The load duty of each register group on the workload in 1.1's RTL, the lock-step bench of the gated half-bands beside 1.1's, and the access bridge at an adc reset in both orders; `make lp-lockstep-broken` and `make lp-bridge-reset-broken` show each bench failing on a broken copy |
 | `make handoff-lp` | The views of release 1.3 into `build/handoff-lp/`, read back, the abstract's pins against 1.1's final DEF |
+| `make spare-gds`, `make spare-checks`, `make spare-picture`, `make spare-probe` | Release 1.4 laid out into `build/rancagua_adc_spare/` with its spare stage, its own checks (release 1.3's set, the floorplan and scan targets against 1.1, and the spare inventory), its layout picture with the clusters marked, and the sign-off probe at its stitched layout |
+| `make spare-inventory`, `make spare-inventory-broken` | The spare inventory on a layout, run with the level's check variables (as `make spare-checks` does), and on three bad copies of the final DEF and netlist, each of which must fail |
+| `make handoff-spare` | The views of release 1.4 into `build/handoff-spare/`, read back, the abstract's pins against 1.1's final DEF, and the spare list `rancagua_adc_spares.txt` read back against the final DEF |
 | `make picture` | The layout picture above, from the final database |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
