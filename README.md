@@ -23,6 +23,7 @@ The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)), t
 | 1.1 | `6e62afa` | 10, clean clone | SIGNOFF PASS at both levels (29 and 30 checks), also with `--release`; own checks pass on both layouts | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
 | 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
 | 1.3 | `ac74b74` | 14, clean clone | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), 1.3 also with `--release`; own checks pass on all four layouts | Release 1.1 with its standard-cell power cut from 34.98 to 26.71 mW by 14 clock gates in the half-bands (level `rancagua_adc_lp`): every port as in 1.1 in every cycle, the same pins and outline, its own synthesis and layout |
+| 1.4 | `a8b4100` | 16, clean clone | RUN16_VERDICT | Release 1.3 with 65 clusters of spare cells for metal-only fixes (level `rancagua_adc_spare`): 1.3's RTL and synthesis laid out anew with 910 spares, the same pins, outline and chain lengths |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
@@ -32,7 +33,10 @@ and lays it out with the stages of 1.0 and the grade's settings (`flow/settings_
 the pins of 1.1's final DEF; its configuration is `signoff/rancagua_adc_1g4.toml`. Release 1.3 adds its own RTL
 patch `lp/rtl.patch` to 1.1's copy under `build/lp/`, synthesizes it at 1.1's periods and lays it out with the
 stages of 1.0 and its settings (`flow/settings_lp.tcl`), in the outline and with the pins of 1.1's final DEF; its
-configuration is `signoff/rancagua_adc_lp.toml`.
+configuration is `signoff/rancagua_adc_lp.toml`. Release 1.4 lays out release 1.3's synthesized netlist anew
+with the stages of 1.0, 1.3's settings and its own (`flow/settings_spare.tcl`), and the spare stage
+`flow/spares.tcl` between global placement and the scan stitch, in the outline and with the pins of 1.1's final
+DEF; its configuration is `signoff/rancagua_adc_spare.toml`.
 
 ## Targets and results
 
@@ -48,32 +52,35 @@ handoff-1g4`, repeated with the same final DEF ([runs/12_release_1_2_clean.rst](
 Release 1.3 figures come from run 13, the layout of commit `ae0e2a6`'s inputs
 ([runs/13_release_1_3_lp.rst](runs/13_release_1_3_lp.rst)), which run 14, a fresh clone of `ac74b74` through
 `make signoff` at all four levels, `signoff run --release` on the level and `make handoff-lp`, repeated with the
-same final DEF ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)). Runs are listed in
-[runs/runs.rst](runs/runs.rst).
+same final DEF ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)). Release 1.4 figures come from
+run 15, the layout of commit `2684fe2`'s inputs ([runs/15_release_1_4_spare.rst](runs/15_release_1_4_spare.rst)),
+which run 16, a fresh clone of `a8b4100` through `make signoff` at all five levels, `signoff run --release` on
+the level and `make handoff-spare`, repeated with the same final DEF
+([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) |
-|---|---|---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) |
-| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |
-| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) | 16.8 ps worst (adc_clk func, FF); each of the 14 gated subtrees within 6.3 ps |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean |
-| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 | 8 |
-| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it |
-| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) | 8.56% (2.30 mW of 26.91 mW; 1.1: 2.57 mW) |
-| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% | 10.06% |
-| Standard-cell power, workload at TT (`power_mw - macro_power_mw`) | 29.7 mW for 1.3 (85% of 1.1) | | 34.98 mW (111.82 mW in all) | | 26.71 mW (103.44 mW in all), 23.6% below 1.1 |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met | 1.62% VDD, 1.74% VSS |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
-| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift | 16 of 16 shift, with 1.1's length at every scan port; all 19 clock gates take scan_en |
-| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz | 5.9 x 10^13 years for the block at SS |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) |
+|---|---|---|---|---|---|---|
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed | 42,010 at synthesis (1.3's netlist); 49,230 placed, 910 of them spares in 65 clusters |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) |
+| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |  |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) | 16.8 ps worst (adc_clk func, FF); each of the 14 gated subtrees within 6.3 ps | 20.5 ps worst (dsp_clk func, SS) |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included | 257.1 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean | met; worst output slack +61.4 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean |
+| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 | 8 | 8 |
+| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it |
+| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) | 8.56% (2.30 mW of 26.91 mW; 1.1: 2.57 mW) | 8.83% (2.37 mW of 26.82 mW) |
+| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% | 10.06% | 9.63% |
+| Standard-cell power, workload at TT (`power_mw - macro_power_mw`) | 29.7 mW for 1.3 (85% of 1.1) | | 34.98 mW (111.82 mW in all) | | 26.71 mW (103.44 mW in all), 23.6% below 1.1 | 26.62 mW (103.35 mW in all), of which spares 0.085 mW; job target about 27.0 mW |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met | 1.62% VDD, 1.74% VSS | 2.28% VDD, 1.88% VSS (peak at a memory-clock leaf buffer beside the memory column) |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
+| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift | 16 of 16 shift, with 1.1's length at every scan port; all 19 clock gates take scan_en | 16 of 16 shift, with 1.1's length at every scan port; the 65 spare flops in no chain |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz | 5.9 x 10^13 years for the block at SS | 6.05 x 10^13 years for the block at SS |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); RUN16_SIGNOFF |
 
 ## Status
 
@@ -140,6 +147,15 @@ Open and known limits:
   power, and its memory figure moved by 0.11 mW with the pins' activity; both are estimates as before.
 - The directed bench of the grade (`grade_1g4/tb/front_end_tb.sv`) counts for coverage and mutants, but not at
   a release; the grade's release bars rest on the locked bench alone.
+- Release 1.4's spares have not been used: no metal-only fix was made or timed with them, and the spare
+  inventory as written expects every spare unused, so a release that uses spares must give it their list.
+  `doc/integration.rst` says how a fix would use them.
+- Release 1.4's static drop rose to 2.28% on VDD (1.62% in 1.3), at a leaf buffer of the memories' clock
+  beside the memory column. It is within 3%, but with the chip grid's share (0.59%) the block and chip take
+  2.87% of the 3%, and the grid was not changed.
+- Release 1.4 has 65 clusters and 910 spare cells against about 54 and 800 planned: the macro column's rows
+  need five clusters of their own, and the strips beside the column are 38.9 um and 63.3 um wide, not 49 um
+  and 53 um (`doc/plan.rst`, Release 1.4).
 
 ## RTL freeze
 
