@@ -24,6 +24,7 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 13   1.3 power, gated          ae0e2a6  +30.4      0       +8.6       0         0     10,378
 14   1.3, clean clone, four    ac74b74  +30.4      0       +8.6       0         0     10,378
 15   1.4 spares, SIGNOFF PASS  2684fe2  +26.7      0       +9.8       0         0     10,495
+16   1.4, clean clone, five    a8b4100  +26.7      0       +9.8       0         0     10,495
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
@@ -35,4 +36,5 @@ levels through ``make signoff`` from a clean checkout and the grade through ``--
 of runs 08, 10 and 11. Run 13 is release 1.3, ``rancagua_adc_lp``, with clock gates in the half-bands;
 its layout was built from the inputs of ``ae0e2a6``. Run 14 took all four levels through ``make signoff`` from a
 clean checkout and release 1.3 through ``--release``. Run 15 is release 1.4, ``rancagua_adc_spare``,
-release 1.3's netlist laid out anew with 65 spare clusters; its layout was built from the inputs of ``2684fe2``.
+release 1.3's netlist laid out anew with 65 spare clusters; its layout was built from the inputs of ``2684fe2``. Run 16 took all five levels
+through ``make signoff`` from a clean checkout and release 1.4 through ``--release``.

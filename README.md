@@ -23,7 +23,7 @@ The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)), t
 | 1.1 | `6e62afa` | 10, clean clone | SIGNOFF PASS at both levels (29 and 30 checks), also with `--release`; own checks pass on both layouts | `agc_valid` by a functional ECO on the 1.0 layout (level `rancagua_adc_eco1`) |
 | 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
 | 1.3 | `ac74b74` | 14, clean clone | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), 1.3 also with `--release`; own checks pass on all four layouts | Release 1.1 with its standard-cell power cut from 34.98 to 26.71 mW by 14 clock gates in the half-bands (level `rancagua_adc_lp`): every port as in 1.1 in every cycle, the same pins and outline, its own synthesis and layout |
-| 1.4 | `a8b4100` | 15; clean clone (run 16) under way | SIGNOFF PASS, 29 checks, in run 15 on the working tree; own checks pass | Release 1.3 with 65 clusters of spare cells for metal-only fixes (level `rancagua_adc_spare`): 1.3's RTL and synthesis laid out anew with 910 spares, the same pins, outline and chain lengths |
+| 1.4 | `a8b4100` | 16, clean clone | SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks), 1.4 also with `--release`; own checks pass on all five layouts, the spare inventory among them | Release 1.3 with 65 clusters of spare cells for metal-only fixes (level `rancagua_adc_spare`): 1.3's RTL and synthesis laid out anew with 910 spares, the same pins, outline and chain lengths |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
@@ -80,7 +80,7 @@ the level and `make handoff-spare`, repeated with the same final DEF
 | Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); the clean run 16 and `--release` are under way |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS |
 
 ## Status
 
@@ -113,6 +113,19 @@ clone of `ac74b74` gave SIGNOFF PASS with `signoff run --release` on release 1.3
 wrote and read back every view with the abstract's pins equal to 1.1's, and CI passed from a fresh clone of
 `ac74b74` with an empty HOME: 8 passed, 0 failed, 806 s ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)).
 No item is open in `signoff/pending`.
+
+Closed for release 1.4 (run 16): from a fresh clone of `a8b4100` with an empty `build/`, `make signoff` gave
+SIGNOFF PASS for `rancagua_adc` (29 checks), `rancagua_adc_eco1` (30), `rancagua_adc_1g4` (30),
+`rancagua_adc_lp` (30) and `rancagua_adc_spare` (30: the frozen check of outline, pins and pin order against
+1.1's final DEF, equivalence with 1.3's synthesis, the standard-cell power goal at 26.62 mW against 29.7 mW and
+the record among them), with run 14's four final DEFs and run 15's, and every own check passed on all five
+layouts, the spare inventory among them (9,048 s). A second fresh clone of `a8b4100` gave SIGNOFF PASS with
+`signoff run --release` on release 1.4 (30 checks), `make handoff-spare` wrote and read back every view and the
+spare list with the abstract's pins equal to 1.1's, and CI passed from a fresh clone of `159bc2b` (README changes
+only after `a8b4100`) with an empty HOME: 9 passed, 0 failed, 1,212 s
+([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item is open in `signoff/pending`.
+The figures in this README come from the runs named in each column; the last commit that changes a build
+input is `a8b4100`.
 
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
