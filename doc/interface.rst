@@ -24,6 +24,11 @@ included, behaves as in release 1.1 in every cycle of every clock, with the same
 registers, modes and scan ports, so everything on this page holds for release 1.3 unchanged. Inside, the
 half-band registers run on gated clocks, as given in Clock gating.
 
+Release 1.4 is release 1.3 with spare cells for metal-only fixes; every port and register behaves as in
+release 1.3. Release 1.5 is release 1.4 with one control bit more, ADC_CONTROL[3] DITHER_OFF (Dither off and
+Registers). With DITHER_OFF left 0, every port behaves as in release 1.4 in every cycle of every clock, with
+the same periods, latencies, pins, modes and scan ports.
+
 Ports
 -----
 
@@ -97,6 +102,36 @@ whose counter increments contain the effect of d. With L = 2 the converter captu
 oscillators integrate it for one cycle, and it launches the counters on the edge that samples them. Each
 additional register in the converter's output adds one to L. DITHER_DELAY may be changed only while the adc
 domain is stopped.
+
+Dither off
+~~~~~~~~~~
+
+In release 1.5 the dither can be turned off, for modes that run with calibration settled and ADAPT = 0, where
+what the tables leave of the dither is the largest error in band. While DITHER_OFF (ADC_CONTROL[3]) is 1, each
+port register takes 0 on every adc_clk edge instead of s[3:0]. The LFSRs advance four steps on every edge as
+before, so clearing the bit resumes the sequence where it would have been had the bit never been set. The
+correction takes the dither d of each sample from the port registers through its delay line, so with the bit
+set it removes exactly the 0 that reached the converter, with the same latency L: a sample launched L cycles
+after a port edge that carried 0 is corrected with d = 0.
+
+A write of ADC_CONTROL takes effect in the adc domain on one adc_clk edge, edge w, on which RUN, ADAPT,
+STATS_ENABLE and DITHER_OFF all take the written values in the register, whether the domain runs or is
+stopped (the register runs on the ungated adc_clk). The port registers see the new DITHER_OFF from the next
+edge on:
+
+- set while the adc domain runs: both ports are 0 from edge w + 1 on;
+- cleared while it runs: both ports show s[3:0] again from edge w + 1 on, s being the state that the LFSR has
+  reached by then;
+- set or cleared while the domain is stopped: the port registers hold their last value while the clock is
+  gated off, and take the bit's value from the first edge of the next start on. RUN = 1 and DITHER_OFF = 1 in
+  one write from stopped therefore give 0 on both ports from the first edge of the run, and the first valid
+  sample of the run carries d = 0.
+
+DITHER_OFF may be changed at any time, while the adc domain runs or is stopped, in any combination with RUN,
+ADAPT and STATS_ENABLE, and it reads back with them from ADC_CONTROL. It resets to 0 with the adc domain, like
+them, so a reset of the adc domain alone turns the dither on again. DITHER_DELAY, ADAPT and the tables keep
+their meaning; with the bit set and ADAPT = 1, the split error carries no dither, and the offsets adapt as
+before.
 
 Correction, pair and average
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +253,8 @@ Reserved bits read 0 and ignore writes.
    0x004    DSP_STATUS     dsp    [0] DSP_STOPPED (read only). [1] STREAM_OVERFLOW, set on a dropped
                                   stream sample; writing 1 clears it and DROP_COUNT.
                                   [31:16] DROP_COUNT (read only), saturates at 65535
-   0x100    ADC_CONTROL    adc    [0] RUN, [1] ADAPT, [2] STATS_ENABLE, all reset 0
+   0x100    ADC_CONTROL    adc    [0] RUN, [1] ADAPT, [2] STATS_ENABLE, [3] DITHER_OFF (release 1.5;
+                                  reserved before), all reset 0
    0x104    ADC_STATUS     adc    [0] ADC_STOPPED (read only). [1] STATS_IDLE (read only).
                                   [2] FIFO_OVERFLOW, set when a decimated sample could not enter the
                                   clock-crossing FIFO; writing 1 clears it
