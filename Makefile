@@ -102,10 +102,10 @@ clock-report: $(if $(CHECK_BASE_DIR),,$(RESULT_DIR)/9_final.odb)
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR := build/signoff-ci
 CI_LOG_DIR := build/ci
-CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade,lp spare
+CI_WAVES := model function,flow $(CI_EQUIVALENCE_STEP),early,eco1 grade,lp spare,eco2
 STITCHED_NETLIST := $(RESULT_DIR)/5_stitch.v
 
-.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade ci-lp ci-spare stitched-netlist check-placed
+.PHONY: ci ci-model ci-function ci-early ci-eco1 ci-grade ci-lp ci-spare ci-eco2 stitched-netlist check-placed
 
 # Steps after the flow take its database as it stands. Two of them side by side would
 # otherwise both rebuild a failed stage into the same files.
@@ -224,7 +224,7 @@ gds: $(RESULT_DIR)/klayout.lyt $(RESULT_DIR)/$(DESIGN).gds
 # The whole sign-off: the command, then the project's own checks; a failure of either fails
 # Release 1.0 first, then the ECO level of release 1.1 on its final database, the 1.4 GHz grade, the
 # power-recovered release 1.3 and release 1.4 with its spare cells
-signoff: gds eco-gds grade-gds lp-signoff-inputs spare-signoff-inputs
+signoff: gds eco-gds grade-gds lp-signoff-inputs spare-signoff-inputs eco2-signoff-inputs
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks clock-report; own=$$?; \
 	  signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES); eco_status=$$?; \
@@ -235,11 +235,13 @@ signoff: gds eco-gds grade-gds lp-signoff-inputs spare-signoff-inputs
 	  $(MAKE) --no-print-directory lp-checks; lp_own=$$?; \
 	  signoff run signoff/$(SPARE_LEVEL).toml -j $(SIGNOFF_CORES); spare_status=$$?; \
 	  $(MAKE) --no-print-directory spare-checks; spare_own=$$?; \
+	  signoff run signoff/$(ECO2_LEVEL).toml -j $(SIGNOFF_CORES); eco2_status=$$?; \
+	  $(MAKE) --no-print-directory eco2-checks; eco2_own=$$?; \
 	  echo "sign-off $(DESIGN): $$status, own checks: $$own; sign-off $(ECO_LEVEL): $$eco_status, own checks: $$eco_own;" \
 	    "sign-off $(GRADE_LEVEL): $$grade_status, own checks: $$grade_own; sign-off $(LP_LEVEL): $$lp_status, own checks: $$lp_own;" \
-	    "sign-off $(SPARE_LEVEL): $$spare_status, own checks: $$spare_own"; \
+	    "sign-off $(SPARE_LEVEL): $$spare_status, own checks: $$spare_own; sign-off $(ECO2_LEVEL): $$eco2_status, own checks: $$eco2_own"; \
 	  test $$status -eq 0 -a $$own -eq 0 -a $$eco_status -eq 0 -a $$eco_own -eq 0 -a $$grade_status -eq 0 -a $$grade_own -eq 0 \
-	    -a $$lp_status -eq 0 -a $$lp_own -eq 0 -a $$spare_status -eq 0 -a $$spare_own -eq 0
+	    -a $$lp_status -eq 0 -a $$lp_own -eq 0 -a $$spare_status -eq 0 -a $$spare_own -eq 0 -a $$eco2_status -eq 0 -a $$eco2_own -eq 0
 
 SIGNOFF_CORES ?= 8
 
@@ -253,3 +255,6 @@ include eco/eco.mk
 include grade_1g4/grade.mk
 include lp/lp.mk
 include spare/spare.mk
+include eco2/eco2.mk
+include eco2/checks.mk
+include eco2/picture.mk
