@@ -5,10 +5,10 @@
 # Levels
 # Release 1.0 is handed off from the layout in $(RESULT_DIR), which make builds. Release 1.1
 # (make handoff-eco1, or make handoff HANDOFF_LEVEL=eco1), the 1.4 GHz grade (make handoff-1g4) and
-# releases 1.3 and 1.4 (make handoff-lp, make handoff-spare) take the layout of their level as it stands in build/$(DESIGN)_<level>,
+# releases 1.3 to 1.5 (make handoff-lp, make handoff-spare, make handoff-eco2) take the layout of their level as it stands in build/$(DESIGN)_<level>,
 # and their read-backs also look for the ports and the adc_clk period that flow/handoff_levels.tcl
 # lists for them.
-HANDOFF_LEVELS := eco1 1g4 lp spare
+HANDOFF_LEVELS := eco1 1g4 lp spare eco2
 HANDOFF_LEVEL :=
 ifeq ($(HANDOFF_LEVEL),)
 HANDOFF_LAYOUT := $(RESULT_DIR)
@@ -35,16 +35,26 @@ PYTHON_EXE ?= python3
 HANDOFF_ENVIRONMENT_1g4 = ADC_CLK_PERIOD=$(GRADE_PERIOD_PS) FLOW_GRADE=1g4
 HANDOFF_ENVIRONMENT_lp = FLOW_GRADE=lp
 HANDOFF_ENVIRONMENT_spare = FLOW_GRADE=spare
+HANDOFF_ENVIRONMENT_eco2 = FLOW_GRADE=spare HANDOFF_EXTRA_SDC=eco2/dither_off.sdc
 HANDOFF_ENVIRONMENT = $(HANDOFF_ENVIRONMENT_$(HANDOFF_LEVEL))
 
 # Pins of an earlier release that the abstract must repeat, none for 1.0 and 1.1
 HANDOFF_PIN_REFERENCE_1g4 = $(ECO_RESULT_DIR)/9_final.def
 HANDOFF_PIN_REFERENCE_lp = $(ECO_RESULT_DIR)/9_final.def
 HANDOFF_PIN_REFERENCE_spare = $(ECO_RESULT_DIR)/9_final.def
+HANDOFF_PIN_REFERENCE_eco2 = $(ECO_RESULT_DIR)/9_final.def
 
 # A level with spare cells hands off its spare list too, written by the spare inventory from the
 # final DEF and netlist, and read back against that layout's spares
 HANDOFF_SPARE_LIST_spare = $(SPARE_RESULT_DIR)/spare_list.txt
+HANDOFF_SPARE_STEP_spare = $(SPARE_CHECK_VARIABLES) spare-inventory
+# Release 1.5 marks the spares that its ECO used, and hands off the mask list against 1.4's GDS,
+# read back by a second comparison of the handed-off GDS
+HANDOFF_SPARE_LIST_eco2 = $(ECO2_SPARE_LIST)
+HANDOFF_SPARE_STEP_eco2 = eco2-inventory
+HANDOFF_SPARE_STEP = $(HANDOFF_SPARE_STEP_$(HANDOFF_LEVEL))
+HANDOFF_MASK_LIST_eco2 = $(ECO2_MASK_DIR)/mask_list.rpt
+HANDOFF_MASK_LIST = $(HANDOFF_MASK_LIST_$(HANDOFF_LEVEL))
 HANDOFF_SPARE_LIST = $(HANDOFF_SPARE_LIST_$(HANDOFF_LEVEL))
 HANDOFF_PIN_REFERENCE = $(HANDOFF_PIN_REFERENCE_$(HANDOFF_LEVEL))
 
@@ -110,10 +120,23 @@ handoff: $(HANDOFF_BUILD)
 	done
 	@if [ -n "$(HANDOFF_SPARE_LIST)" ]; then \
 	  echo "handoff: spare list"; \
-	  $(MAKE) --no-print-directory $(SPARE_CHECK_VARIABLES) spare-inventory > $(HANDOFF_LOGS)/spare_inventory.log 2>&1 \
+	  $(MAKE) --no-print-directory $(HANDOFF_SPARE_STEP) > $(HANDOFF_LOGS)/spare_inventory.log 2>&1 \
 	    || { cat $(HANDOFF_LOGS)/spare_inventory.log; echo "handoff: the spare inventory failed"; exit 1; }; \
 	  cp $(HANDOFF_SPARE_LIST) $(HANDOFF_DIR)/$(DESIGN)_spares.txt; \
 	  python3 scripts/spare_list_check.py $(HANDOFF_DIR)/$(DESIGN)_spares.txt $(HANDOFF_LAYOUT)/9_final.def \
 	    > $(HANDOFF_LOGS)/check_spares.log 2>&1; status=$$?; cat $(HANDOFF_LOGS)/check_spares.log; exit $$status; fi
+	@if [ -n "$(HANDOFF_MASK_LIST)" ]; then \
+	  echo "handoff: mask list"; \
+	  $(MAKE) --no-print-directory eco2-mask-list > $(HANDOFF_LOGS)/mask_list.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/mask_list.log; echo "handoff: the mask list failed"; exit 1; }; \
+	  cp $(HANDOFF_MASK_LIST) $(HANDOFF_DIR)/$(DESIGN)_masks.txt; \
+	  $(MAKE) --no-print-directory eco2-mask-list ECO2_AFTER_GDS=$(HANDOFF_DIR)/$(DESIGN).gds \
+	    ECO2_CHECK_DIR=$(HANDOFF_WORK)/mask_check > $(HANDOFF_LOGS)/mask_check.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/mask_check.log; echo "handoff: the mask list of the handed-off GDS failed"; exit 1; }; \
+	  grep -v '^# after' $(HANDOFF_DIR)/$(DESIGN)_masks.txt > $(HANDOFF_WORK)/masks_written.txt; \
+	  grep -v '^# after' $(HANDOFF_WORK)/mask_check/mask_list/mask_list.rpt > $(HANDOFF_WORK)/masks_read.txt; \
+	  if diff $(HANDOFF_WORK)/masks_written.txt $(HANDOFF_WORK)/masks_read.txt > $(HANDOFF_LOGS)/mask_diff.log; then \
+	    echo "PASS mask list: the handed-off GDS gives the same list, $$(grep '^summary' $(HANDOFF_DIR)/$(DESIGN)_masks.txt)"; \
+	  else echo "FAIL mask list: the handed-off GDS gives another list ($(HANDOFF_LOGS)/mask_diff.log)"; exit 1; fi; fi
 	@ls -l $(HANDOFF_DIR)
 	@echo "handoff: every view written and read back in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start.txt) )) s"

@@ -601,7 +601,11 @@ switch -- $view {
     if {$kind eq "original"} {
       set ::clock_tree_built 1
       read_sdc constraints/$mode.sdc
-      verdict mode_file 1 "constraints/$mode.sdc read for comparison"
+      set extra_file [setting HANDOFF_EXTRA_SDC ""]
+      if {$extra_file ne "" && $mode in {func capture}} {
+        read_sdc $extra_file
+      }
+      verdict mode_file 1 "constraints/$mode.sdc read for comparison[expr {$extra_file ne "" && $mode in {func capture} ? " with $extra_file" : ""}]"
     } else {
       set sdc $handoff_dir/${design_name}_$mode.sdc
       set channel [open $sdc]

@@ -14,10 +14,11 @@ dict set level_ports eco1 agc_valid {
   budget 375
 }
 
-# The 1.4 GHz grade and releases 1.3 and 1.4 keep the pins of release 1.1
+# The 1.4 GHz grade and releases 1.3 to 1.5 keep the pins of release 1.1
 dict set level_ports 1g4 [dict get $level_ports eco1]
 dict set level_ports lp [dict get $level_ports eco1]
 dict set level_ports spare [dict get $level_ports eco1]
+dict set level_ports eco2 [dict get $level_ports eco1]
 
 # adc_clk period of each level in ps, as its stand-alone SDC and timing models must give it
 # (release 1.0 is the empty level)
@@ -27,4 +28,5 @@ set level_periods {
   1g4 714.2
   lp 833.3
   spare 833.3
+  eco2 833.3
 }

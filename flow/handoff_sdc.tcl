@@ -234,6 +234,14 @@ standalone::emit "# clock arrival name the register whose clock pin is nearest t
 standalone::emit ""
 standalone::walk_file $mode_file
 
+# A level's own additions to the modes that time the crossings
+set extra_file [setting HANDOFF_EXTRA_SDC ""]
+if {$extra_file ne "" && $mode in {func capture}} {
+  standalone::emit ""
+  standalone::emit "# From $extra_file"
+  standalone::walk_file $extra_file
+}
+
 set output $handoff_dir/${design_name}_$mode.sdc
 while {[lindex $standalone::lines end] eq ""} {
   set standalone::lines [lrange $standalone::lines 0 end-1]

@@ -72,8 +72,9 @@ close $definition
 set core [[block] getCoreArea]
 set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
 # A level laid out anew in an earlier outline did not size that outline, so only its upper bound
-# holds: fewer cells in the same core only leave more room.
-if {$base_dir eq "" && $reference_dir ne ""} {
+# holds: fewer cells in the same core only leave more room. So does an ECO on such a level
+# (CHECK_INHERITED_OUTLINE).
+if {($base_dir eq "" && $reference_dir ne "") || [setting CHECK_INHERITED_OUTLINE 0]} {
   verdict utilization [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
     [format "%.4f %s in the outline of %s, at most %.2f" $utilization $utilization_stage $reference_dir \
       [expr {$target_utilization + $utilization_tolerance}]]
@@ -356,10 +357,18 @@ proc reaches_port {net port} {
   return 0
 }
 
-# Spare flops are in no chain (spare_pattern, shared with the stitch)
+# Spare flops are in no chain (spare_pattern, shared with the stitch), unless a metal-only fix has
+# used one and taken its scan enable off the cluster's tie
+proc is_tied_spare {inst} {
+  if {![regexp -- $::spare_pattern [$inst getName]]} {
+    return 0
+  }
+  set enable [[$inst findITerm SE] getNet]
+  return [expr {$enable eq "NULL" || $enable eq "" || [regexp -- $::spare_pattern [$enable getName]]}]
+}
 set scan_total 0
 foreach inst [[block] getInsts] {
-  if {[is_scan_flop [[$inst getMaster] getName]] && ![regexp -- $spare_pattern [$inst getName]]} {
+  if {[is_scan_flop [[$inst getMaster] getName]] && ![is_tied_spare $inst]} {
     incr scan_total
   }
 }
@@ -428,7 +437,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr chained $length
   puts [format "chain %2d: %-8s %5d flops" $chain [lindex $domains 0] $length]
 }
-foreach domain [array names lengths] {
+# An ECO level's chains are judged against its release's below (scan_growth)
+foreach domain [expr {$base_dir eq "" ? [array names lengths] : {}}] {
   set sorted [lsort -integer $lengths($domain)]
   if {[lindex $sorted end] - [lindex $sorted 0] > 1} {
     lappend problems "chains of $domain range from [lindex $sorted 0] to [lindex $sorted end] flops"

@@ -7,6 +7,8 @@ set shift_clock scan_clk
 set report_dir [setting CLOCK_REPORT_DIR $report_dir]
 set base_dir [setting CHECK_BASE_DIR ""]
 set new_flops [setting CHECK_NEW_FLOPS ""]
+set moved_flops [setting CHECK_MOVED_FLOPS ""]
+set root_gate_pattern {u_*_root_gate.*}
 set insertion_limit [setting CLOCK_INSERTION_LIMIT $insertion_limit]
 set skew_limit [setting CLOCK_SKEW_LIMIT $skew_limit]
 set level_periods [setting CLOCK_PERIODS ""]
@@ -314,6 +316,47 @@ if {$mode ne ""} {
     puts $session [join [list added $name $domain [get_full_name $net] $driver_cell] \t]
   }
 
+  # Ungated branch
+  # The sinks of each domain that its root gate does not stop, as the register file on
+  # adc_ctrl_clk, with any sink that a metal-only fix moved there from a gated leaf
+  foreach domain $fast_domains {
+    set below {}
+    set roots 0
+    foreach gate [lsort -unique $cone_gates($domain)] {
+      if {![string match $root_gate_pattern $gate]} {
+        continue
+      }
+      incr roots
+      foreach name [lindex [clock_cone [get_nets -of_objects [get_pins $gate/GCLK]]] 0] {
+        dict set below $name 1
+      }
+    }
+    if {$roots != 1} {
+      give_up "$domain has $roots root gates matching $root_gate_pattern"
+    }
+    set ungated {}
+    foreach entry $timed($domain) {
+      if {![dict exists $below [lindex $entry 0]]} {
+        lappend ungated $entry
+      }
+    }
+    set ungated [lsort -real -index 1 $ungated]
+    if {[llength $ungated] == 0} {
+      puts $session [join [list branch $domain 0 - - - -] \t]
+    } else {
+      puts $session [join [list branch $domain [llength $ungated] [format %.1f [lindex $ungated 0 1]] \
+        [format %.1f [lindex $ungated end 1]] [lindex $ungated 0 0] [lindex $ungated end 0]] \t]
+    }
+    foreach entry $timed($domain) {
+      lassign $entry name arrival
+      set cell_name [get_full_name [get_cells -of_objects [dict get $clock_pins $name]]]
+      if {$cell_name in $moved_flops} {
+        set net [get_full_name [get_nets -of_objects [dict get $clock_pins $name]]]
+        puts $session [join [list moved $name $domain [expr {![dict exists $below $name]}] [format %.1f $arrival] $net] \t]
+      }
+    }
+  }
+
   # Arrival at the converter-side port registers and at the rest of the domain
   if {$mode in $port_modes} {
     set members {}
@@ -424,6 +467,7 @@ set notes {}
 set gate_parent {}
 set gate_domain {}
 set added_pins {}
+set moved_pins {}
 set seconds 0.0
 foreach mode $modes {
   foreach corner $corners {
@@ -456,6 +500,14 @@ foreach mode $modes {
         }
         added {
           dict set added_pins [lindex $fields 1] [lrange $fields 2 end]
+        }
+        branch {
+          set branch_result([lindex $fields 1],$mode,$tag) [lrange $fields 2 end]
+        }
+        moved {
+          lassign $fields - name domain ungated arrival net
+          set moved_result($name,$mode,$tag) [list $domain $ungated $arrival $net]
+          dict set moved_pins $name 1
         }
         port {
           set port_result([lindex $fields 1],$mode,$tag) [lrange $fields 2 end]
@@ -605,6 +657,44 @@ foreach mode $port_modes {
   }
 }
 
+# Ungated branches, reported; a sink that a fix moved must be on its domain's ungated branch
+set branch_table [list [format "%-8s %-8s %-6s %6s %8s %8s %9s  %s" domain mode corner pins min_ps max_ps skew_ps moved]]
+foreach domain $fast_domains {
+  foreach mode $modes {
+    foreach corner $corners {
+      set tag $corner_tag($corner)
+      if {![info exists branch_result($domain,$mode,$tag)]} {
+        lappend faults "$mode $tag: no ungated branch figure for $domain"
+        continue
+      }
+      lassign $branch_result($domain,$mode,$tag) count low high earliest latest
+      set skew [expr {$count > 0 ? [format %.1f [expr {$high - $low}]] : "-"}]
+      set moved_text {}
+      foreach name [dict keys $moved_pins] {
+        if {![info exists moved_result($name,$mode,$tag)]} {
+          lappend faults "$mode $tag: no arrival at the moved sink $name"
+          continue
+        }
+        lassign $moved_result($name,$mode,$tag) moved_domain ungated arrival net
+        if {$moved_domain ne $domain} {
+          continue
+        }
+        if {!$ungated} {
+          lappend faults "$mode $tag: the moved sink $name is below a clock gate"
+        }
+        lappend moved_text "$name $arrival ps on $net"
+      }
+      lappend branch_table [format "%-8s %-8s %-6s %6s %8s %8s %9s  %s" $domain $mode $tag $count $low $high $skew \
+        [expr {$moved_text eq {} ? "-" : [join $moved_text {, }]}]]
+    }
+  }
+}
+foreach name $moved_flops {
+  if {![string match *$name* [dict keys $moved_pins]]} {
+    lappend faults "the moved sink $name was not found in any domain"
+  }
+}
+
 # Gated subtrees, reported and not judged
 # Their sinks are counted in their domain's rows above, against the same limits.
 set gate_table [list [format "%-8s %-52s %-8s %-6s %6s %8s %8s %8s %9s" \
@@ -666,6 +756,9 @@ if {[llength $places] > 0} {
 lappend text "" "Arrival of the $port_domain edge at the converter-side port registers, against the rest of the domain" \
   "(capture: the falling-edge counter capture flops, output: the flops behind the agc_* and cnv_dither_*" \
   "ports, other: every other $port_domain sink). Reported, not judged." "" {*}$port_table
+lappend text "" "Ungated branch of each domain: the register and memory clock pins that its root gate does not stop" \
+  "(adc_clk: the register file on adc_ctrl_clk and the controller), with any sink that a metal-only fix" \
+  "moved there from a gated leaf. Reported; each moved sink must be on it." "" {*}$branch_table
 lappend text "" "Group clock gates: every gate whose clock comes from another gate's output through buffers" \
   "and inverters, with the arrival at its CLK pin (clk_ps) and the earliest and latest arrival at the" \
   "register and memory clock pins below it. Reported, not judged." "" {*}$gate_lines

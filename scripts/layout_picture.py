@@ -36,6 +36,9 @@ STRAP_EDGE = "#cfdaea"
 MEMORY_FILL = "#fbfbfb"
 MARK_COLOUR = "#e0119d"
 MARK_MARGIN = 1.2
+ROUTE_COLOUR = "#a6f000"
+ROUTE_EDGE = "#101010"
+ROUTE_WIDTH = 1.0
 OUTLINE_COLOUR = "#202020"
 CORE_COLOUR = "#9a9a9a"
 PIN_COLOUR = "#202020"
@@ -47,6 +50,8 @@ MEMORY_NAME = re.compile(r"^u_\w+_(ia|ib|qa|qb)\.u_(\w+)\.")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 WIRE = re.compile(r"(?:ROUTED|NEW)\s+(M8|M9)\s+(\d+)\s+\+\s+SHAPE\s+(STRIPE|RING)\s+"
                   r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+ROUTE_START = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW")
+ROUTE_OPTIONS = {"TAPER": 0, "TAPERRULE": 1, "STYLE": 1, "MASK": 1}
 ROW = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 
 
@@ -70,10 +75,35 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_def(path):
-    design = {"units": None, "die": None, "rows": [], "components": [], "straps": [], "pins": []}
+def route_segments(words):
+    # A path of one point is a via or a patch
+    segments = []
+    index = 0
+    while index < len(words):
+        if words[index] not in ROUTE_START:
+            index += 1
+            continue
+        index += 2
+        while index < len(words) and words[index] in ROUTE_OPTIONS:
+            index += 1 + ROUTE_OPTIONS[words[index]]
+        points = []
+        while index < len(words) and words[index] == "(":
+            end = words.index(")", index)
+            x, y = words[index + 1:index + 3]
+            last = points[-1] if points else None
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            points.append((x, y))
+            index = end + 1
+        segments.extend(zip(points, points[1:]))
+    return segments
+
+
+def read_def(path, routed_nets=None):
+    design = {"units": None, "die": None, "rows": [], "components": [], "straps": [], "pins": [], "routes": {}}
     section = None
     supply = False
+    statement = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -96,7 +126,9 @@ def read_def(path):
                 elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS"):
                     section = words[0]
                 elif words[0] == "NETS":
-                    break
+                    if not routed_nets:
+                        break
+                    section = words[0]
             elif section == "COMPONENTS":
                 if words[0] == "-":
                     match = COMPONENT.match(line)
@@ -117,13 +149,33 @@ def read_def(path):
                     x1 = x0 if x1 == "*" else x1
                     y1 = y0 if y1 == "*" else y1
                     design["straps"].append((layer, int(width), int(x0), int(y0), int(x1), int(y1)))
+            elif section == "NETS":
+                if words[0] == "-":
+                    name = words[1].replace("\\", "")
+                    statement = [] if name in routed_nets else None
+                    if statement is not None:
+                        design["routes"][name] = statement
+                if statement is not None:
+                    statement.extend(words)
+                    if words[-1] == ";":
+                        statement = None
     for key in ("units", "die"):
         if design[key] is None:
             fail(f"no {key} in {path}")
     for key in ("rows", "components", "straps"):
         if not design[key]:
             fail(f"no {key} in {path}")
+    for name, words in design["routes"].items():
+        design["routes"][name] = route_segments(words)
     return design
+
+
+def read_names(path):
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        fail(f"no names in {path}")
+    return names
 
 
 def group_of(name, master, prefixes):
@@ -155,14 +207,21 @@ def main():
     parser.add_argument("png")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--height", type=int, default=800)
-    parser.add_argument("--mark", help="regular expression of instances to mark, such as ^spare_; "
-                        "their clusters (the name's first two parts) are drawn as enlarged boxes")
+    marks = parser.add_mutually_exclusive_group()
+    marks.add_argument("--mark", help="regular expression of instances to mark, such as ^spare_; "
+                       "their clusters (the name's first two parts) are drawn as enlarged boxes")
+    marks.add_argument("--mark-file", help="file of spare cells to mark one by one, one name a line, "
+                       "such as the spares an ECO used")
+    parser.add_argument("--wires", help="file of nets whose wiring to draw, one name a line, "
+                        "such as the nets an ECO routed")
     args = parser.parse_args()
     start = time.time()
 
     # Design
     sizes = read_lef_sizes(args.lefs)
-    design = read_def(args.def_file)
+    mark_names = set(read_names(args.mark_file)) if args.mark_file else set()
+    wire_names = read_names(args.wires) if args.wires else []
+    design = read_def(args.def_file, set(wire_names))
     units = design["units"]
     dbu = 1.0 / units
     x0, y0, x1, y1 = design["die"]
@@ -200,6 +259,8 @@ def main():
             continue
         if mark and mark.search(name):
             marked["_".join(name.split("_")[:2])] += box
+        if name in mark_names:
+            marked[name] += box
         group = group_of(name, master, prefixes)
         if "." in name:
             unit_seen.add(name.split(".", 1)[0])
@@ -226,6 +287,28 @@ def main():
         if not marked:
             fail(f"no instance matches {args.mark}")
         print(f"{'marked clusters':32} {len(marked):7d}")
+    if mark_names:
+        absent = sorted(mark_names - set(marked))
+        if absent:
+            fail(f"{len(absent)} cells of {args.mark_file} not in the DEF: {' '.join(absent)}")
+        print(f"{'marked cells':32} {len(marked):7d}")
+
+    wires = db.Region()
+    if wire_names:
+        absent = [name for name in wire_names if name not in design["routes"]]
+        if absent:
+            fail(f"{len(absent)} nets of {args.wires} not in the DEF: {' '.join(absent)}")
+        unrouted = [name for name in wire_names if not design["routes"][name]]
+        if unrouted:
+            fail(f"{len(unrouted)} nets of {args.wires} without wiring: {' '.join(unrouted)}")
+        # Drawn at a fixed width, as the real one is below a pixel
+        width = round(ROUTE_WIDTH * units)
+        for segments in design["routes"].values():
+            for start_point, end_point in segments:
+                wires.insert(db.Path([db.Point(*start_point), db.Point(*end_point)], width, width // 2, width // 2))
+        wires.merge()
+        print(f"{'wired nets':32} {len(design['routes']):7d}")
+        print(f"{'wire segments':32} {sum(len(segments) for segments in design['routes'].values()):7d}")
 
     # Drawing, bottom to top: one layer per item, later layers on top
     layout = db.Layout()
@@ -267,10 +350,17 @@ def main():
         label.move(box.center() - label.bbox().center())
         memory_text.insert(label)
 
+    if wire_names:
+        add_layer(ROUTE_COLOUR, edge=ROUTE_EDGE).insert(wires)
+
     if marked:
         mark_shapes = add_layer(MARK_COLOUR, edge=OUTLINE_COLOUR)
-        for box in marked.values():
-            mark_shapes.insert(box.enlarged(round(MARK_MARGIN * units), round(MARK_MARGIN * units)))
+        enlarged = [box.enlarged(round(MARK_MARGIN * units), round(MARK_MARGIN * units)) for box in marked.values()]
+        if mark_names:
+            mark_shapes.insert(db.Region(enlarged).merged())
+        else:
+            for box in enlarged:
+                mark_shapes.insert(box)
 
     pins = add_layer(PIN_COLOUR)
     pin_size = round(0.8 * units)
@@ -291,8 +381,12 @@ def main():
     entries = [(name, colour) for name, colour, _ in GROUPS] + [OTHER, FILL,
                                                                  ("memory", MEMORY_FILL),
                                                                  ("M8/M9 supply straps", STRAP_COLOUR)]
-    if marked:
+    if mark_names:
+        entries.append((f"used spare cells ({len(marked)})", MARK_COLOUR))
+    elif marked:
         entries.append((f"spare clusters ({len(marked)})", MARK_COLOUR))
+    if wire_names:
+        entries.append((f"new wiring, {len(design['routes'])} nets", ROUTE_COLOUR))
     for row, (name, colour) in enumerate(entries):
         y = legend_y - row * pitch
         box = db.Box(legend_x, y, legend_x + swatch, y + swatch)
@@ -300,6 +394,8 @@ def main():
             add_layer(OUTLINE_COLOUR, "hollow", 2).insert(box)
         elif name.startswith("M8"):
             add_layer(colour, "checker", edge=STRAP_EDGE).insert(box)
+        elif colour == ROUTE_COLOUR:
+            add_layer(colour, edge=ROUTE_EDGE).insert(box)
         else:
             add_layer(colour).insert(box)
         label = text_region(name, text_height, dbu)

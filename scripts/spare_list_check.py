@@ -30,13 +30,17 @@ def main():
             if match:
                 placed[match.group(1)] = (match.group(2), int(match.group(4)) / units, int(match.group(5)) / units)
         listed = {}
+        states = {}
         with open(arguments.spare_list) as handle:
             for number, line in enumerate(handle, 1):
                 if line.startswith('#') or not line.strip():
                     continue
+                # after a metal-only fix each line ends in used or free
                 fields = line.split()
+                if len(fields) == 9 and fields[8] in ('used', 'free'):
+                    states[fields[0]] = fields.pop()
                 if len(fields) != 8:
-                    failed.append(f'line {number}: {len(fields)} fields, not 8')
+                    failed.append(f'line {number}: {len(fields)} fields, not 8 (or 9 with used or free)')
                     continue
                 if fields[0] in listed:
                     failed.append(f'{fields[0]} listed twice')
@@ -61,6 +65,8 @@ def main():
             failed.append(f'{name}: tie {tie} is not of its cluster')
         if kind == 'flop' and domain not in ('adc_clk', 'dsp_clk', 'axi_clk'):
             failed.append(f'{name}: clock domain {domain}')
+    if states and len(states) != len(listed):
+        failed.append(f'{len(states)} of {len(listed)} lines say used or free')
     for name in sorted(set(listed) - set(placed)):
         failed.append(f'{name} is listed, not in the DEF')
     if not placed:
@@ -68,7 +74,9 @@ def main():
     for problem in failed[:10]:
         print(f'FAIL spare-list: {problem}')
     if not failed:
-        print(f'PASS spare-list: {len(listed)} spares listed, each as placed in the final DEF, with its tie and domain')
+        used = sorted(name for name, state in states.items() if state == 'used')
+        print(f'PASS spare-list: {len(listed)} spares listed, each as placed in the final DEF, with its tie and domain'
+              + (f'; {len(used)} marked used' if states else ''))
     sys.exit(1 if failed else 0)
 
 
