@@ -7,8 +7,8 @@ of the plan, and rows R16 to R23 from a reading of the landed repository, its ru
 Rows E1 to E4 come from the review of the release 1.1 plan, rows R24 and R25 from a reading of release 1.0,
 row R26 from the bench's capture run in the four-state simulator, rows S1 to S4 from the review of the
 release 1.2 plan against the sign-off figures of release 1.1, rows P1 to P4 from the review of the release
-1.3 plan against release 1.1's power report, and rows Q1 to Q4 from the review of the release 1.4 plan for
-spare cells.
+1.3 plan against release 1.1's power report, rows Q1 to Q4 from the review of the release 1.4 plan for
+spare cells, and rows T1 to T5 from the review of the release 1.5 plan for a metal-only ECO.
 
 .. table:: Review findings
    :widths: 5 37 9 27 22
@@ -246,4 +246,36 @@ spare cells.
         of the core gives.                                             and five clusters in the      removed, run 15
                                                                        column's rows, 65 clusters
                                                                        and 910 cells.
+   T1   The register file with RUN, ADAPT and STATS_ENABLE   serious   The flop is taken from the    bench ``test=dither``
+        runs on the ungated ``adc_ctrl_clk``, but every adc            cluster inside an ungated     (RUN and DITHER_OFF in
+        spare flop hangs on a gated leaf below the root                leaf (``c62`` in              one write from
+        gate, closed while the domain is stopped: a write of           ``clknet_leaf_4__1669_``) and stopped, a clear while
+        RUN and DITHER_OFF from stopped, or a clear while              its clock pin moves there by  stopped) on the RTL
+        stopped, would be lost, and equivalence would see a            a wire; ``[frozen]``          and the final netlist;
+        gated clock where the RTL has none.                            ``clock_tree`` excepts it;    equiv and rtl; the
+                                                                       the clock report lists it on  clock report's ungated
+                                                                       the ungated branch.           branch, run 17
+   T2   The locked bench writes 0xFFFFFFF8 to ADC_CONTROL    serious   The level's bench patch       the level's bench, all
+        and expects 0 back, since bit 3 was reserved. With             changes that case to the new  runs, with the patch's
+        DITHER_OFF live it reads 8, the run fails and the              map (bit 3 reads back 1, then diff in the run
+        dither stays off for the rest of the run.                      is cleared) and no other      record, run 17
+                                                                       case.
+   T3   Holding every unchanged net as special wiring had    serious   Held wiring first, M2 to M5   ``[frozen]`` layers M1
+        been seen on a small block only, the router can                only; the nets with wiring    and V5 to M9, the
+        stall on fixed wiring, and an ECO route on a routed            above M5 only lose a pin and  routing and drc
+        block can stop on nets it did not touch (pin                   are trimmed, not rerouted;    checks, the mask list
+        access).                                                       the splice fails on a layer   from the GDS, run 17
+                                                                       outside M2 to M5.
+   T4   Connecting or cutting a do-not-touch instance or net serious   The edit lifts do-not-touch   the ECO stage's log
+        is refused by the database, so an edit that keeps              only on the 20 used spares    and report; the spare
+        every spare, tie and net protected fails.                      and the 7 tie nets it cuts,   inventory's protection
+                                                                       and sets it again; every      item on the final
+                                                                       other spare and tie keeps it. layout, run 17
+   T5   About two clusters lie within reach of the dither    moderate  Each of the two nearest       the mapping table
+        port registers, each with one AND2 and one AO32, so            clusters also builds one AND  ``eco2/spare_map.tsv``
+        four AND-type gates, not the eight counted.                    from its NAND2 and an         with each spare's
+                                                                       inverter and one from a NOR2  distance; setup and
+                                                                       on inverted inputs; every     hold of the port
+                                                                       gate lies within 7 um of its  registers at SS and
+                                                                       register.                     FF, run 17
    ==== ==================================================== ========= ============================= ======================

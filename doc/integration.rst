@@ -304,6 +304,36 @@ Chip grid's share         0.64% x 103.4 / 111.8 = 0.59% to the block's pins, so 
 Supply pins               1.1's M9 straps and ring, unchanged
 ========================= ==========================================================================================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ADC_CONTROL[3] DITHER_OFF, made in the metal layers alone, and takes 1.4's place
+in the receiver's top unchanged: the same outline and 406 signal pins (the hand-off's read-back of ``make
+handoff-eco2`` against 1.1's final DEF), the same memories, modes and scan ports, every cell of 1.4 in its place,
+and with DITHER_OFF left 0 every port behaves as in 1.4 in every cycle. ``make handoff-eco2`` writes 1.4's views
+from this layout into ``build/handoff-eco2/``, with the spare list ``rancagua_adc_spares.txt`` (each line ends in
+``used`` or ``free``) and the mask list ``rancagua_adc_masks.txt``. What differs from 1.4, from run 17:
+
+========================= ==========================================================================================
+Item                      Release 1.5
+========================= ==========================================================================================
+Register map              ADC_CONTROL[3] DITHER_OFF, reset 0, read back with RUN, ADAPT and STATS_ENABLE
+                          (``interface.rst``, Dither off)
+Masks                     M2, M3, M4 and M5 and the vias V1 to V4 change (the mask list); every base layer, M1 and
+                          V5 to M9 are 1.4's
+Scan                      chain 6 (adc_clk) holds 815 flops, one more than in 1.4: the DITHER_OFF flop
+                          ``spare_c62_flop`` between ``u_adc_registers.access_wdata[55]`` and
+                          ``u_adc_registers.table_stage[23]``; the tester's program must take the longer chain
+Spares                    20 of the 910 are used, in clusters ``c09``, ``c11``, ``c12`` and ``c62``; the others stay
+                          tied and free for a later fix
+Constraints               the stand-alone SDC of func and capture gives the DITHER_OFF flop the register file's
+                          bound on the request fields (``eco2/dither_off.sdc``)
+========================= ==========================================================================================
+
+Software that wrote 1 to the reserved bit 3 of ADC_CONTROL (for example with a read-modify-write of a value that
+had it set, or a write of all ones) now turns the dither off, and the tables' correction then takes out no dither.
+Drivers written for 1.4 must write 0 there. A read of ADC_CONTROL shows the bit.
+
 Metal-only fixes with the spares
 --------------------------------
 
@@ -333,8 +363,10 @@ changes; every standard cell has a complete cluster within 20 um.
 - Timing. The spares are RVT. A fix's paths are timed in every mode and corner as any other, and a spare buffer
   (BUFx12f) can drive across the block.
 
-The spare inventory (``make spare-inventory``) as it stands expects every spare unused, so a release that uses
-spares has to give it the list of those it used.
+The spare inventory (``make spare-inventory``) expects every spare unused; a release that uses spares gives it
+the table of those it used (``--used``), as release 1.5 does with ``eco2/spare_map.tsv`` (``make
+eco2-inventory``). Release 1.5 also shows how a flop of the gated tree moves to an ungated leaf, and that its
+crossing bounds must name it (``doc/plan.rst``, Release 1.5).
 
 What was not checked
 --------------------

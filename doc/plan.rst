@@ -692,3 +692,97 @@ the final database) checks the final DEF and netlist:
 ``make spare-inventory-broken`` runs it on three bad copies (a corner cluster removed, a spare input left
 floating, a spare output loaded), and each must fail its own item. The spare list that the hand-off carries
 comes from the same script.
+
+Release 1.5
+-----------
+
+Release 1.5 adds one control bit, ADC_CONTROL[3] DITHER_OFF, and is made in the metal layers alone on release
+1.4's routed layout with 1.4's spare cells. With the bit 0 the block is 1.4 in every cycle at every port; the
+pins, outline, memories, modes and scan ports are 1.4's, and adc_clk stays at 1.2 GHz. The level is
+``rancagua_adc_eco2`` (top module ``rancagua_adc``). Its sources are 1.3's patched copy with the level's own
+RTL, model and bench patches in ``eco2/``, so the bench, coverage, mutants and the rtl check judge the new RTL,
+and ``files.synth`` is the synthesis of that RTL. Power, crossings and the extra bench are 1.4's.
+
+RTL and netlist change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch puts the bit into the adc register file beside RUN, ADAPT and STATS_ENABLE, on the ungated
+``adc_ctrl_clk`` with their synchronous reset, and gates the D inputs of the eight dither port registers with
+it. The synthesized patch changes three register cones against 1.3's netlist: the new bit, the eight port
+registers and bit 3 of the register file's read data. We mapped each onto spares by hand (``eco2/spare_map.tsv``).
+
+- The bit. Every adc spare flop hangs on a leaf of the gated tree, below ``u_adc_root_gate``, which is closed
+  while the domain is stopped, so a write made while stopped would be lost there. The flop is
+  ``spare_c62_flop``, in the macro column's cluster that stands inside the ungated leaf
+  ``clknet_leaf_4__1669_`` (adc_ctrl_clk); its clock pin moves from its gated leaf to that leaf by a wire. Its
+  D takes the register file's own select and hold function on the cluster's AO32: the write strobe and reset
+  term ``_0742_`` with not-reset and write data bit 3 (through the cluster's inverter from the request
+  register's QN), or the held value with the strobe's complement.
+- The port registers. The flop's QN is ~DITHER_OFF, buffered by the cluster's BUFx12f towards the west edge
+  (about 45 um). Each port register's D takes its old function ANDed with it. Two clusters lie within reach of
+  the port registers, ``c09`` for the A port and ``c12`` for the B port, each with one AND2 and one AO32, so
+  each also builds one AND from its NAND2 and an inverter and one from a NOR2 on inverted inputs (the old
+  function through the second inverter, and DITHER_OFF itself). Every gate lies within 7 um of its register.
+  The old D nets keep feeding the LFSR bits they also feed, so the LFSRs step as before.
+- The read data. Bit 3 of ADC_CONTROL's read used to be 0, and the register file selects STEP[3] for address
+  0x108 in one AND term of an AO332 (``_0825_``) with the read strobe. The term's address and data inputs now
+  both take a new net from cluster ``c11``'s AO32, (address 0x108 and STEP[3]) or (address 0x100 and
+  DITHER_OFF), with address 0x100 decoded by the cluster's AND2 and DITHER_OFF by its inverter.
+- Only adc_clk spares are used, 20 cells in four clusters. Equivalence and the rtl check compare the final
+  netlist with the synthesized and the written RTL.
+
+Scan
+~~~~
+
+The flop joins chain 6, the adc_clk chain that passes through its cluster, between
+``u_adc_registers.access_wdata[55]`` and ``u_adc_registers.table_stage[23]``, both rising-edge flops on the same
+ungated leaf: SE on that chain's scan enable net, SI from the first one's QN, and its QN to the second one's
+SI. Chain 6 grows from 814 to 815 flops; no scan port changes.
+
+Edit and routing
+~~~~~~~~~~~~~~~~
+
+The ECO is one scripted stage on 1.4's final database (``make eco2-layout``):
+
+1. The edit (``flow/dither_off_eco.tcl``) lifts do-not-touch on the 20 used spares and the seven tie nets it
+   cuts, makes the connections and sets the flag again; the database refuses to connect a pin of a flagged
+   instance or net. It cuts 42 spare inputs from their ties; each tie cell keeps driving its cluster's other
+   inputs. It checks the spares and cut pins against the table, and that no cell moved.
+2. Nets whose wiring stays on M2 to M5 lose their wiring and are routed again (46 nets). Two nets with wiring
+   on M6 and M7 only lose a pin: the gated clock leaf of the flop, and STEP[3]'s net to the AO332. Their wiring
+   to that pin is trimmed on the DEF (``scripts/eco_wiring.py trim``), cut below any via to M6 so that no mask
+   above M5 changes, and the rest kept.
+3. A scratch run reads the edited DEF, makes every other net special with its wiring as special wires,
+   and routes the 46 nets on M2 to M5 alone (``flow/dither_off_route.tcl``). The router cannot move a held
+   wire, so nothing else changes.
+4. The routed nets' wiring is spliced into the edited DEF (``scripts/eco_wiring.py splice``), which fails on a
+   wire or via outside M2 to M5. The final stage reads the result as the level's database and writes its views.
+
+``[frozen]`` starts from 1.4's final DEF and keeps ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and
+``outline``, with ``layers`` M1 and V5 to M9; ``clock_tree`` excepts the moved flop. The mask list from the GDS
+gives the masks to order.
+
+Timing
+~~~~~~
+
+The register file's bound on the request fields from the axi side (one adc_clk period, ``crossings.sdc``)
+names the registers of ``u_adc_registers``, and the flop lies outside it after the ECO. The level's modes
+therefore read ``eco2/dither_off.sdc`` after their own SDC, which gives the flop the same bound. A metal-only
+fix cannot add a hold buffer, so every new path was timed at SS and FF before the level's sign-off; the stage
+report lists them (``reports/dither_off_timing.rpt``).
+
+Tests
+~~~~~
+
+The locked bench writes 0xFFFFFFF8 to ADC_CONTROL in its register run and expects 0 back, since bit 3 was
+reserved. The level's bench patch changes that one case to the new map and adds the DITHER_OFF cases; every
+other case of the locked bench is unchanged and runs with the bit 0.
+
+Own checks
+~~~~~~~~~~
+
+1.4's set on the patched layout, against 1.4's layout (``make eco2-checks``): the floorplan and scan check with
+chain 6 one longer, the clock report with the moved flop on the ungated branch, the spare inventory with the
+used spares (``--used eco2/spare_map.tsv``), and the mask list (``make eco2-mask-list``), a flat XOR of every
+GDS layer of 1.4 and 1.5 that fails on a change outside M2 to M5 and V1 to V4. ``make eco2-mask-list-broken``
+and ``make eco2-inventory-broken`` show each failing on bad copies.

@@ -63,6 +63,28 @@ rancagua_adc_eco1,setup_slack_ns,0.023356
 rancagua_adc_eco1,synth_cells,44871
 rancagua_adc_eco1,timed_endpoints,75481
 rancagua_adc_eco1,wire_length_um,264598
+rancagua_adc_eco2,bench_adc_cycles_per_output,8
+rancagua_adc_eco2,bench_agc_latency_cycles,9
+rancagua_adc_eco2,bench_idle_burst_end_ns,10513
+rancagua_adc_eco2,bench_idle_burst_start_ns,7181
+rancagua_adc_eco2,bench_idle_end_ns,3545
+rancagua_adc_eco2,bench_idle_start_ns,213
+rancagua_adc_eco2,bench_workload_end_ns,31198
+rancagua_adc_eco2,bench_workload_start_ns,27556
+rancagua_adc_eco2,cell_area_um2,8247.77
+rancagua_adc_eco2,core_area_um2,19506.9
+rancagua_adc_eco2,die_area_um2,20743.3
+rancagua_adc_eco2,excepted_endpoints,1224
+rancagua_adc_eco2,exceptions,40
+rancagua_adc_eco2,hold_slack_ns,0.009766
+rancagua_adc_eco2,max_delays_ns,13.833
+rancagua_adc_eco2,period_ns,0.8333
+rancagua_adc_eco2,power_mw,103.36
+rancagua_adc_eco2,setup_slack_ns,0.02674
+rancagua_adc_eco2,standard_cell_power_mw,26.6296
+rancagua_adc_eco2,synth_cells,42139
+rancagua_adc_eco2,timed_endpoints,75529
+rancagua_adc_eco2,wire_length_um,243826
 rancagua_adc_lp,bench_adc_cycles_per_output,8
 rancagua_adc_lp,bench_agc_latency_cycles,9
 rancagua_adc_lp,bench_idle_burst_end_ns,10513
