@@ -13,7 +13,9 @@ A 32-bit AXI4-Lite port loads the tables and controls the block. It is one flat 
 
 The 1.4 GHz grade of release 1.2 ([runs/layout_1g4.png](runs/layout_1g4.png)), the power-recovered release 1.3
 ([runs/layout_lp.png](runs/layout_lp.png)) and release 1.4 with its 65 spare clusters for metal-only fixes
-([runs/layout_spare.png](runs/layout_spare.png), clusters marked) keep this outline and these pins.
+([runs/layout_spare.png](runs/layout_spare.png), clusters marked) keep this outline and these pins, and so does
+release 1.5, made from 1.4 in the metal layers alone ([runs/layout_eco2.png](runs/layout_eco2.png), used spares
+and new wiring marked).
 
 ## Releases
 
@@ -36,7 +38,11 @@ stages of 1.0 and its settings (`flow/settings_lp.tcl`), in the outline and with
 configuration is `signoff/rancagua_adc_lp.toml`. Release 1.4 lays out release 1.3's synthesized netlist anew
 with the stages of 1.0, 1.3's settings and its own (`flow/settings_spare.tcl`), and the spare stage
 `flow/spares.tcl` between global placement and the scan stitch, in the outline and with the pins of 1.1's final
-DEF; its configuration is `signoff/rancagua_adc_spare.toml`.
+DEF; its configuration is `signoff/rancagua_adc_spare.toml`. Release 1.5 adds its own RTL, model and bench patches
+in `eco2/` to 1.3's copy under `build/eco2/`, synthesizes it, and makes the change as a metal-only ECO on 1.4's final
+database: the edit onto 1.4's spares (`flow/dither_off_eco.tcl`), the changed nets routed alone on M2 to M5 with
+every other net held (`flow/dither_off_route.tcl`, `scripts/eco_wiring.py`) and the final views
+(`flow/dither_off_final.tcl`); its configuration is `signoff/rancagua_adc_eco2.toml`.
 
 ## Targets and results
 
@@ -58,29 +64,29 @@ which run 16, a fresh clone of `a8b4100` through `make signoff` at all five leve
 the level and `make handoff-spare`, repeated with the same final DEF
 ([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) |
-|---|---|---|---|---|---|---|
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed | 42,010 at synthesis (1.3's netlist); 49,230 placed, 910 of them spares in 65 clusters |
-| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) |
-| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |  |
-| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) | 16.8 ps worst (adc_clk func, FF); each of the 14 gated subtrees within 6.3 ps | 20.5 ps worst (dsp_clk func, SS) |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included | 257.1 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean | met; worst output slack +61.4 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean |
-| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 | 8 | 8 |
-| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it |
-| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) | 8.56% (2.30 mW of 26.91 mW; 1.1: 2.57 mW) | 8.83% (2.37 mW of 26.82 mW) |
-| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% | 10.06% | 9.63% |
-| Standard-cell power, workload at TT (`power_mw - macro_power_mw`) | 29.7 mW for 1.3 (85% of 1.1) | | 34.98 mW (111.82 mW in all) | | 26.71 mW (103.44 mW in all), 23.6% below 1.1 | 26.62 mW (103.35 mW in all), of which spares 0.085 mW; job target about 27.0 mW |
-| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met | 1.62% VDD, 1.74% VSS | 2.28% VDD, 1.88% VSS (peak at a memory-clock leaf buffer beside the memory column) |
-| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
-| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift | 16 of 16 shift, with 1.1's length at every scan port; all 19 clock gates take scan_en | 16 of 16 shift, with 1.1's length at every scan port; the 65 spare flops in no chain |
-| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz | 5.9 x 10^13 years for the block at SS | 6.05 x 10^13 years for the block at SS |
-| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 17, inputs of `0045e60`) |
+|---|---|---|---|---|---|---| --- |
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) | +26.7 ps worst (func and capture, SS), the same path as 1.4; DITHER_OFF paths +128.0 ps worst (write data to the flop) |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) | +9.8 ps worst; DITHER_OFF paths +30.6 ps worst (the flop's scan input at FF) |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed | 42,010 at synthesis (1.3's netlist); 49,230 placed, 910 of them spares in 65 clusters | 1.4's 49,230 placed cells; 20 spares used, 0 cells added, removed, moved or resized (goals 0) |
+| Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.4: outline, pins, pin order, base layers, clock tree with the moved flop) |
+| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |  | 0 added, 0 moved, 0 removed, 0 resized; 48 nets changed (46 routed on M2 to M5, 2 trimmed); masks M2 to M5 and V1 to V4 |
+| Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) | 16.8 ps worst (adc_clk func, FF); each of the 14 gated subtrees within 6.3 ps | 20.5 ps worst (dsp_clk func, SS) | 20.5 ps worst (dsp_clk func, SS); adc_clk's ungated branch 11.6 ps at SS with the moved flop |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included | 257.1 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) | 257.2 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean | met; worst output slack +61.4 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean | met; worst output slack +60.6 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean |
+| Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 | 8 | 8 | 8 |
+| agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it |
+| Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) | 8.56% (2.30 mW of 26.91 mW; 1.1: 2.57 mW) | 8.83% (2.37 mW of 26.82 mW) | 8.83% (2.37 mW of 26.82 mW) |
+| SLVT share | 35% of cells | 10.28% | 10.28% | 9.69% | 10.06% | 9.63% | 9.63% (1.4's cells) |
+| Standard-cell power, workload at TT (`power_mw - macro_power_mw`) | 29.7 mW for 1.3 (85% of 1.1) | | 34.98 mW (111.82 mW in all) | | 26.71 mW (103.44 mW in all), 23.6% below 1.1 | 26.62 mW (103.35 mW in all), of which spares 0.085 mW; job target about 27.0 mW | 26.63 mW (103.36 mW in all); goal 29.7 mW |
+| Static IR drop | 3% per rail | 2.36% VDD, 2.07% VSS, sustained window (memory power estimated) | 2.36% VDD, 2.07% VSS | 2.19% VDD, 1.27% VSS; the grade's goal 3% - 0.64% x (124.5 / 111.8) = 2.29% met | 1.62% VDD, 1.74% VSS | 2.28% VDD, 1.88% VSS (peak at a memory-clock leaf buffer beside the memory column) | 2.28% VDD, 1.88% VSS |
+| Capture pulses per fast domain | exactly 2, one period apart | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.714 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist | 2, 0.834 ns and 1.000 ns apart, RTL and final netlist |
+| Scan chains | 16, each in one domain | 16 of 16 shift | 16 of 16 shift; chain 6 814 flops, one longer | 16 of 16 shift | 16 of 16 shift, with 1.1's length at every scan port; all 19 clock gates take scan_en | 16 of 16 shift, with 1.1's length at every scan port; the 65 spare flops in no chain | 16 of 16 shift; chain 6 815 flops with the DITHER_OFF flop, the others 1.4's |
+| Synchronizer upsets (own limit 400 years a block) | | 6.2 x 10^13 years for the block at SS | 6.2 x 10^13 years for the block at SS | 3.0 x 10^8 years for the block at SS, at 1.4 GHz | 5.9 x 10^13 years for the block at SS | 6.05 x 10^13 years for the block at SS | 6.05 x 10^13 years for the block at SS |
+| Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) | 96.7% and 95.8% on the patched RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged | unchanged; new wiring on M2 to M5 only |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 28 passed, with `--record`: every check but `frozen`, whose item `layer/M1` counts the 46 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged |
 
 ## Status
 
@@ -124,8 +130,15 @@ layouts, the spare inventory among them (9,048 s). A second fresh clone of `a8b4
 spare list with the abstract's pins equal to 1.1's, and CI passed from a fresh clone of `159bc2b` (README changes
 only after `a8b4100`) with an empty HOME: 9 passed, 0 failed, 1,212 s
 ([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item is open in `signoff/pending`.
-The figures in this README come from the runs named in each column; the last commit that changes a build
-input is `a8b4100`.
+The figures in this README come from the runs named in each column.
+
+Open for release 1.5 (run 17): the level `rancagua_adc_eco2` is built and signed off on the working tree with
+the inputs of `0045e60`. `signoff run` gave SIGNOFF OPEN with 28 checks passed and one item open, the frozen
+check's `layer/M1` (listed in `signoff/pending` as a fault of the command, below). Every own check passed on its
+layout, the spare inventory with the used spares and the mask list among them, and `make handoff-eco2` wrote
+and read back every view, the spare list and the mask list. Not yet run: `make signoff` of all six levels from
+a clean checkout, and `signoff run --release` on the level, which cannot pass while the tool row is open
+([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)).
 
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
@@ -160,9 +173,17 @@ Open and known limits:
   power, and its memory figure moved by 0.11 mW with the pins' activity; both are estimates as before.
 - The directed bench of the grade (`grade_1g4/tb/front_end_tb.sv`) counts for coverage and mutants, but not at
   a release; the grade's release bars rest on the locked bench alone.
-- Release 1.4's spares have not been used: no metal-only fix was made or timed with them, and the spare
-  inventory as written expects every spare unused, so a release that uses spares must give it their list.
-  `doc/integration.rst` says how a fix would use them.
+- Release 1.5's frozen check fails one item, `layer/M1`: the command counts each of the ECO's 46 new V1 vias
+  as an M1 change, because the via's definition holds an M1 landing. Each landing lies inside a cell's M1 pin
+  and ASAP7 cells have their pins on M1 alone, so no metal-only fix can avoid them. The item stands in
+  `signoff/pending` as a fault of the command; the mask list (`make eco2-mask-list`, an XOR of the 1.4 and 1.5
+  GDS layer by layer, seen failing on a moved cell) stands in and shows M1 and every base layer unchanged.
+- The sign-off command allows twelve bench runs, which the locked bench fills, so release 1.5's DITHER_OFF
+  cases run inside the `dither` run after its own checks and a second power-up, not as runs of their own.
+  The bench cannot see the exact edge w + 1 at the ports while a write is in flight, only at a start.
+- Release 1.5 holds DITHER_OFF in a spare flop outside `u_adc_registers`, so the register file's crossing bound
+  in `constraints/crossings.sdc` misses it; its modes read `eco2/dither_off.sdc` as well, and so does its
+  hand-off SDC. Chain 6 is one flop longer than in 1.4, which the tester's program must take.
 - Release 1.4's static drop rose to 2.28% on VDD (1.62% in 1.3), at a leaf buffer of the memories' clock
   beside the memory column. It is within 3%, but with the chip grid's share (0.59%) the block and chip take
   2.87% of the 3%, and the grid was not changed.
@@ -189,10 +210,12 @@ Release 1.3 changes only the half-band decimator, its clock-gate wrapper and the
 | `constraints/` | SDC for func, shift and capture, the crossings, and the flow's and synthesis's own SDC |
 | `flow/` | One Tcl script per layout stage |
 | `scripts/` | The project's own checks, the layout picture and the metastability characterization |
-| `signoff/` | Sign-off configuration of the four levels, locked limits, open items |
+| `signoff/` | Sign-off configuration of the six levels, locked limits, open items |
 | `eco/` | Release 1.1: RTL, model and bench patches, the level's design file and make rules |
 | `grade_1g4/` | Release 1.2: the grade's RTL patch, design file, directed bench and make rules |
 | `lp/` | Release 1.3: the level's RTL patch with the group clock gates, design file, make rules and directed benches |
+| `spare/` | Release 1.4: make rules of the spare level |
+| `eco2/` | Release 1.5: RTL, model and bench patches, design file, spare table, the flop's constraints and make rules |
 | `doc/` | Specification (`interface.rst`), plan, review, integration notes |
 | `runs/` | Run table and records, layout picture |
 | `tools/` | Everything that names a particular synthesis, layout, simulation or equivalence tool |
@@ -209,11 +232,11 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off, the same steps for release 1.3, and for release 1.4 the lock and design checks, its placement through the spare stage and the scan stitch with the placed checks and the spare inventory, and its early sign-off (it shares 1.3's synthesis and bench steps). CI runs it from `.ci/run`. |
+| `make ci` | The test command: model check, lock, design and bench checks, the bench with four states, the flow through placement and scan stitching with its checks, equivalence of the placed netlist, the early sign-off, and for release 1.1 the lock, design and bench checks, the bench with four states, the ECO and its floorplan and scan targets, for release 1.2 the lock, design and bench checks, the bench with four states, its synthesis and placement through the scan stitch with the placed checks, and its early sign-off, the same steps for release 1.3, and for release 1.4 the lock and design checks, its placement through the spare stage and the scan stitch with the placed checks and the spare inventory, and its early sign-off (it shares 1.3's synthesis and bench steps), and for release 1.5 the lock, design and bench checks on the patched RTL and the bench with four states (its ECO starts from 1.4's routed database, which CI does not build). CI runs it from `.ci/run`. |
 | `make synth` | Synthesis into `build/synth/` |
 | `make cts`, `make route`, `make final`, `make gds` | Layout stages into `build/rancagua_adc/`, each redone only when its inputs' content changes |
 | `make own-checks` | Scan shift, capture, four-state start, every bench run with four states, idle ratio, SLVT share and metastability checks on the final layout |
-| `make signoff` | All five levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's and release 1.3's synthesis and layout, release 1.4's layout, then for each level the sign-off command, the project's own checks and the clock report (and for 1.4 the spare inventory) |
+| `make signoff` | All six levels from a clean checkout: release 1.0 to GDS, the ECO of 1.1 on its final database, the grade's and release 1.3's synthesis and layout, release 1.4's layout, the ECO of 1.5 on 1.4's final database, then for each level the sign-off command, the project's own checks and the clock report (and for 1.4 and 1.5 the spare inventory, for 1.5 the mask list) |
 | `make eco-sources`, `make eco-synth`, `make eco-gds` | The patched copy of release 1.1, its synthesis, and the ECO stage and GDS into `build/rancagua_adc_eco1/` |
 | `make clock-report` | Insertion and skew per fast domain, mode and corner on the final database, with the clock arrival at the converter-side port registers |
 | `make grade-gds`, `make grade-checks` | The 1.4 GHz grade laid out into `build/rancagua_adc_1g4/`, then its own checks, clock report and floorplan check against the layout of release 1.1 |
@@ -225,6 +248,9 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make handoff-lp` | The views of release 1.3 into `build/handoff-lp/`, read back, the abstract's pins against 1.1's final DEF |
 | `make spare-gds`, `make spare-checks`, `make spare-picture`, `make spare-probe` | Release 1.4 laid out into `build/rancagua_adc_spare/` with its spare stage, its own checks (release 1.3's set, the floorplan and scan targets against 1.1, and the spare inventory), its layout picture with the clusters marked, and the sign-off probe at its stitched layout |
 | `make spare-inventory`, `make spare-inventory-broken` | The spare inventory on a layout, run with the level's check variables (as `make spare-checks` does), and on three bad copies of the final DEF and netlist, each of which must fail |
+| `make eco2-synth`, `make eco2-layout`, `make eco2-gds`, `make eco2-checks` | Release 1.5: the patched RTL's synthesis, the metal-only ECO on 1.4's final database into `build/rancagua_adc_eco2/`, its GDS, and its own checks (1.4's set against 1.4's layout, the spare inventory with the used spares, the mask list) |
+| `make eco2-mask-list`, `make eco2-mask-list-broken`, `make eco2-inventory`, `make eco2-inventory-broken`, `make eco2-picture` | The mask list against 1.4's GDS and on three bad copies, the spare inventory with the used spares and on three bad copies, and the layout picture with the used spares and new wiring |
+| `make handoff-eco2` | The views of release 1.5 into `build/handoff-eco2/`, read back, with the spare list marking the used spares and the mask list read back from the handed-off GDS |
 | `make handoff-spare` | The views of release 1.4 into `build/handoff-spare/`, read back, the abstract's pins against 1.1's final DEF, and the spare list `rancagua_adc_spares.txt` read back against the final DEF |
 | `make picture` | The layout picture above, from the final database |
 
