@@ -169,7 +169,11 @@ handed-off GDS.
 Not done in this run
 --------------------
 
-- ``make signoff`` of all six levels from a clean checkout, and ``signoff run --release`` on the level, were
-  not run. With the tool row open, ``--release`` cannot pass.
+- ``make signoff`` of all six levels from a clean checkout was not run.
+- ``signoff run --release`` on the level (``excerpts/release_17.txt``) gave SIGNOFF FAIL with 29 checks passed
+  (the record among them) and ``frozen`` failed on the same ``layer/M1`` item, since a release admits no open
+  row.
+- CI from a fresh clone of ``8e33c8c`` with an empty HOME: 10 passed, 0 failed, 1,168 s; the new ``eco2`` step
+  (lock, design and bench on the patched RTL, and the bench with four states) took 72 s.
 - The exact edge w + 1 is not seen at the ports while a write is in flight, since the bench cannot tell a port
   change at edge w from one at w + 1 there; it is exact at a start.

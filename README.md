@@ -136,8 +136,10 @@ Open for release 1.5 (run 17): the level `rancagua_adc_eco2` is built and signed
 the inputs of `0045e60`. `signoff run` gave SIGNOFF OPEN with 28 checks passed and one item open, the frozen
 check's `layer/M1` (listed in `signoff/pending` as a fault of the command, below). Every own check passed on its
 layout, the spare inventory with the used spares and the mask list among them, and `make handoff-eco2` wrote
-and read back every view, the spare list and the mask list. Not yet run: `make signoff` of all six levels from
-a clean checkout, and `signoff run --release` on the level, which cannot pass while the tool row is open
+and read back every view, the spare list and the mask list. `signoff run --release` on the level gave SIGNOFF
+FAIL, 29 passed, on that one item, since a release admits no open row. Not yet run: `make signoff` of all six
+levels from a clean checkout. CI passed from a fresh clone of `8e33c8c` with an empty HOME: 10 passed, 0 failed, 1,168 s
+(the later commits change the spare table's distance column, which leaves the layout as it is, and the docs)
 ([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)).
 
 Open and known limits:
