@@ -129,7 +129,7 @@ layouts, the spare inventory among them (9,048 s). A second fresh clone of `a8b4
 `signoff run --release` on release 1.4 (30 checks), `make handoff-spare` wrote and read back every view and the
 spare list with the abstract's pins equal to 1.1's, and CI passed from a fresh clone of `159bc2b` (README changes
 only after `a8b4100`) with an empty HOME: 9 passed, 0 failed, 1,212 s
-([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item is open in `signoff/pending`.
+([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item was open in `signoff/pending` then.
 The figures in this README come from the runs named in each column.
 
 Open for release 1.5 (run 17): the level `rancagua_adc_eco2` is built and signed off on the working tree with
