@@ -26,6 +26,7 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 15   1.4 spares, SIGNOFF PASS  2684fe2  +26.7      0       +9.8       0         0     10,495
 16   1.4, clean clone, five    a8b4100  +26.7      0       +9.8       0         0     10,495
 17   1.5 ECO, SIGNOFF OPEN     0045e60  +26.7      0       +9.8       0         0     10,495
+18   1.5, clean clone, six     93657bb  +26.7      0       +9.8       0         0     10,495
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
@@ -40,4 +41,6 @@ clean checkout and release 1.3 through ``--release``. Run 15 is release 1.4, ``r
 release 1.3's netlist laid out anew with 65 spare clusters; its layout was built from the inputs of ``2684fe2``. Run 16 took all five levels
 through ``make signoff`` from a clean checkout and release 1.4 through ``--release``. Run 17 is release 1.5,
 ``rancagua_adc_eco2``, a metal-only ECO on run 15's layout with 20 of its spares; its sign-off is open on one
-item that the command counts wrongly (a new V1 via as an M1 change), and its area is run 15's.
+item that the command counts wrongly (a new V1 via as an M1 change), and its area is run 15's. Run 18 took all
+six levels through ``make signoff`` from a clean checkout and release 1.5 through ``--release``; its figures are
+those of runs 08 to 17, and release 1.5 stays open on the same item.
