@@ -26,6 +26,7 @@ and new wiring marked).
 | 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
 | 1.3 | `ac74b74` | 14, clean clone | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), 1.3 also with `--release`; own checks pass on all four layouts | Release 1.1 with its standard-cell power cut from 34.98 to 26.71 mW by 14 clock gates in the half-bands (level `rancagua_adc_lp`): every port as in 1.1 in every cycle, the same pins and outline, its own synthesis and layout |
 | 1.4 | `a8b4100` | 16, clean clone | SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks), 1.4 also with `--release`; own checks pass on all five layouts, the spare inventory among them | Release 1.3 with 65 clusters of spare cells for metal-only fixes (level `rancagua_adc_spare`): 1.3's RTL and synthesis laid out anew with 910 spares, the same pins, outline and chain lengths |
+| 1.5 | `93657bb` | 18, clean clone | SIGNOFF OPEN at `rancagua_adc_eco2` (29 passed; the frozen check's item `layer/M1` open as a fault of the command, so `--release` gives SIGNOFF FAIL on it), SIGNOFF PASS at the other five levels; own checks pass on all six layouts, the spare inventory with the used spares and the mask list among them | ADC_CONTROL[3] DITHER_OFF by a metal-only ECO on 1.4's routed layout (level `rancagua_adc_eco2`): 20 of 1.4's spares, no cell added, moved or resized, masks M2 to M5 and V1 to V4 |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
@@ -62,9 +63,13 @@ same final DEF ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)).
 run 15, the layout of commit `2684fe2`'s inputs ([runs/15_release_1_4_spare.rst](runs/15_release_1_4_spare.rst)),
 which run 16, a fresh clone of `a8b4100` through `make signoff` at all five levels, `signoff run --release` on
 the level and `make handoff-spare`, repeated with the same final DEF
-([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Runs are listed in [runs/runs.rst](runs/runs.rst).
+([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Release 1.5 figures come from run 17, the ECO
+built from the inputs of `0045e60` ([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)), which run 18,
+a fresh clone of `93657bb` through `make signoff` at all six levels, `signoff run --release` on the level and
+`make handoff-eco2`, repeated with the same final DEF
+([runs/18_release_1_5_clean.rst](runs/18_release_1_5_clean.rst)). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 17, inputs of `0045e60`) |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 17, repeated by run 18 at `93657bb`) |
 |---|---|---|---|---|---|---| --- |
 | Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) | +26.7 ps worst (func and capture, SS), the same path as 1.4; DITHER_OFF paths +128.0 ps worst (write data to the flop) |
 | Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) | +9.8 ps worst; DITHER_OFF paths +30.6 ps worst (the flop's scan input at FF) |
@@ -86,7 +91,7 @@ the level and `make handoff-spare`, repeated with the same final DEF
 | Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) | 96.7% and 95.8% on the patched RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged | unchanged; new wiring on M2 to M5 only |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 28 passed, with `--record`: every check but `frozen`, whose item `layer/M1` counts the 46 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 28 passed, with `--record`: every check but `frozen`, whose item `layer/M1` counts the 46 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged; in run 18 from a clean clone of `93657bb`, SIGNOFF OPEN, 29 passed (record compared), the same item open; `--release` SIGNOFF FAIL on that item, 29 passed; releases 1.0 to 1.4 at the same commit SIGNOFF PASS |
 
 ## Status
 
@@ -132,15 +137,20 @@ only after `a8b4100`) with an empty HOME: 9 passed, 0 failed, 1,212 s
 ([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item was open in `signoff/pending` then.
 The figures in this README come from the runs named in each column.
 
-Open for release 1.5 (run 17): the level `rancagua_adc_eco2` is built and signed off on the working tree with
-the inputs of `0045e60`. `signoff run` gave SIGNOFF OPEN with 28 checks passed and one item open, the frozen
-check's `layer/M1` (listed in `signoff/pending` as a fault of the command, below). Every own check passed on its
-layout, the spare inventory with the used spares and the mask list among them, and `make handoff-eco2` wrote
-and read back every view, the spare list and the mask list. `signoff run --release` on the level gave SIGNOFF
-FAIL, 29 passed, on that one item, since a release admits no open row. Not yet run: `make signoff` of all six
-levels from a clean checkout. CI passed from a fresh clone of `8e33c8c` with an empty HOME: 10 passed, 0 failed, 1,168 s
-(the later commits change the spare table's distance column, which leaves the layout as it is, and the docs)
-([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)).
+Open for release 1.5 (run 18): from a fresh clone of `93657bb` with an empty `build/`, `make signoff` gave
+SIGNOFF PASS for the five earlier levels with run 16's verdicts and their final DEFs, and SIGNOFF OPEN for
+`rancagua_adc_eco2`: 29 checks passed (equivalence with the patched synthesis, the rtl, bench, coverage and
+mutant checks on the patched RTL, the goals of no cell added, removed, moved or resized, and the record among
+them) and one item open, the frozen check's `layer/M1` (listed in `signoff/pending` as a fault of the command,
+below). The command returns 0 on an open verdict, so the exit status 0 of `make signoff` (9,562 s) does not
+mean that the level is signed off. Every own check passed on all six layouts, release 1.5's spare inventory
+with the used spares and its mask list among them, and release 1.5's final DEF is run 17's. In the same clone
+`signoff run --release` on the level gave SIGNOFF FAIL, 29 passed, on that one item, since a release admits no
+open row, and `make handoff-eco2` wrote and read back every view, the spare list and the mask list with the
+abstract's pins equal to 1.1's. The frozen check, run again at version 1.6d with `signoff/pending` emptied,
+still counts the 46 new V1 vias as M1 changes. CI passed from a fresh clone of `93657bb` with an empty HOME
+folder: 10 passed, 0 failed, 927 s ([runs/18_release_1_5_clean.rst](runs/18_release_1_5_clean.rst)). Release
+1.5 is built and checked in full; it stays open on the command's item alone.
 
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
@@ -186,6 +196,13 @@ Open and known limits:
 - Release 1.5 holds DITHER_OFF in a spare flop outside `u_adc_registers`, so the register file's crossing bound
   in `constraints/crossings.sdc` misses it; its modes read `eco2/dither_off.sdc` as well, and so does its
   hand-off SDC. Chain 6 is one flop longer than in 1.4, which the tester's program must take.
+- The hand-off check of releases 1.4 and 1.5 reads `hold_FF -1.11` ps in func and capture: the flow's timer, on
+  the handed-off netlist, SPEF and constraints (for 1.5 also with the fast corner alone loaded), finds a half-band
+  path in dsp_clk through two full adders with negative arc delays at -1.11 ps (-1.99 ps with the sign-off's
+  own SPEF), where the sign-off's timer gives that endpoint +33.1 ps and passes hold in every mode. The check
+  compares the two constraint sets and does not judge the figure. The cause of the difference is not found
+  ([runs/18_release_1_5_clean.rst](runs/18_release_1_5_clean.rst)); a top timed with the flow's timer would
+  report it.
 - Release 1.4's static drop rose to 2.28% on VDD (1.62% in 1.3), at a leaf buffer of the memories' clock
   beside the memory column. It is within 3%, but with the chip grid's share (0.59%) the block and chip take
   2.87% of the 3%, and the grid was not changed.
