@@ -94,7 +94,8 @@ session: the path is in the first half-band, dsp_clk, from
 -12.0 ps, to ``g_channel[0].g_level[4].g_node[2].g_register.value[2]/D``. Read from the final database instead
 of the netlist it gives -1.11 ps too, and with the sign-off's own FF SPEF -1.99 ps. The sign-off's timer gives
 that endpoint +33.1 ps (from ``value[1]``) and the whole func mode +9.8 ps at worst at FF, and passed hold in
-every mode. ``make handoff-spare`` in the same clone gives release 1.4 the same -1.11 ps, so the ECO did not
+every mode; the flow's timer gives the same path from ``value[1]`` +5.6 ps, so the two differ by about 28 ps on
+one path, while in adc_clk both give about +10 ps at worst. ``make handoff-spare`` in the same clone gives release 1.4 the same -1.11 ps, so the ECO did not
 make it. The two timers' settings differ somewhere that this run did not find; the cause is open, and the README
 lists it.
 
