@@ -164,15 +164,16 @@ capture     1            0          two pulses of adc_clk and of dsp_clk, one pe
 A pattern is applied as follows:
 
 #. With every clock quiet, set ``scan_mode`` and ``scan_en`` to 1.
-#. Shift with ``scan_clk`` (813 cycles for the longest chain). Keep ``adc_clk`` and ``dsp_clk`` running, so
-   that each clock controller's scan_en synchronizer sees the shift.
+#. Shift with ``scan_clk`` for as many cycles as the longest chain has flops (815 in release 1.5, see the
+   table below). Keep ``adc_clk`` and ``dsp_clk`` running, so that each clock controller's scan_en
+   synchronizer sees the shift.
 #. With ``scan_clk`` low, set ``scan_en`` to 0. Each controller then passes exactly two pulses of its own clock,
    one period apart (0.834 ns and 1.000 ns in the capture simulation of the final netlist). The axi logic
    captures on a ``scan_clk`` pulse. Paths between domains are not captured.
 #. Set ``scan_en`` to 1 again and shift out while the next pattern shifts in.
 
 The scan flops of ASAP7 have only an inverted output, so each chain inverts at every flop. The tester must
-allow for it. The chains and their lengths:
+allow for it. The chains and their lengths in release 1.5:
 
 ======= ========= ======= ======================= ======= ========= ======= ===========
 Chain   Domain    Flops   Falling-edge flops      Chain   Domain    Flops   Falling
@@ -183,12 +184,14 @@ Chain   Domain    Flops   Falling-edge flops      Chain   Domain    Flops   Fall
 3       adc_clk   813     32                      11      dsp_clk   797     0
 4       adc_clk   813     28                      12      dsp_clk   797     0
 5       adc_clk   813     23                      13      dsp_clk   797     0
-6       adc_clk   813     2                       14      dsp_clk   796     0
+6       adc_clk   815     2                       14      dsp_clk   796     0
 7       dsp_clk   796     0                       15      axi_clk   185     0
 ======= ========= ======= ======================= ======= ========= ======= ===========
 
-The falling-edge flops stand first in each adc chain, so a chain of 813 flops gives its pattern after 812
-``scan_clk`` cycles. The reset synchronizers' asynchronous flops, the clock controllers' state and the
+Only chain 6 differs between releases. It holds 813 flops in release 1.0, 814 in releases 1.1 to 1.4 (the
+``agc_valid`` flop) and 815 in release 1.5 (the DITHER_OFF flop as well), so a tester's program for 1.0 to 1.4
+shifts 813 or 814 cycles. The falling-edge flops stand first in each adc chain, so a chain of n flops gives its
+pattern after n - 1 ``scan_clk`` cycles. The reset synchronizers' asynchronous flops, the clock controllers' state and the
 memories are not scanned.
 
 Release 1.1
@@ -211,7 +214,7 @@ Budget                    out 0 ps min, 375 ps max from the adc_clk pin, as ``ag
 Slack at the pin          setup +67.4 ps at SS and +205.5 ps at FF, hold +185.4 ps at FF (func and capture)
 Liberty arc               adc_clk rising to ``agc_valid``: 303 ps to 324 ps at SS and 193 ps to 205 ps at FF over
                           the tables, inside the range of the other ``agc_*`` arcs
-Scan                      chain 6 (adc_clk) is one flop longer, 814 flops; no scan port changed
+Scan                      chain 6 (adc_clk) is one flop longer (Test); no scan port changed
 ========================= ==========================================================================================
 
 Release 1.2
@@ -321,7 +324,7 @@ Register map              ADC_CONTROL[3] DITHER_OFF, reset 0, read back with RUN
                           (``interface.rst``, Dither off)
 Masks                     M2, M3, M4 and M5 and the vias V1 to V4 change (the mask list); every base layer, M1 and
                           V5 to M9 are 1.4's
-Scan                      chain 6 (adc_clk) holds 815 flops, one more than in 1.4: the DITHER_OFF flop
+Scan                      chain 6 (adc_clk) is one flop longer than in 1.4 (Test), with the DITHER_OFF flop
                           ``spare_c62_flop`` between ``u_adc_registers.access_wdata[55]`` and
                           ``u_adc_registers.table_stage[23]``; the tester's program must take the longer chain
 Spares                    20 of the 910 are used, in clusters ``c09``, ``c11``, ``c12`` and ``c62``; the others stay

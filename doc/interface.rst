@@ -82,7 +82,8 @@ Dither
 ~~~~~~
 
 Two Fibonacci LFSRs make the dither. Each advances four steps on every adc_clk cycle while the adc domain runs,
-and holds while it is stopped.
+and holds while it is stopped. An adc reset clocks a stopped domain on edges k+1 and k+2 (Resets), so the ports
+then show the next two values of the sequence (0 with DITHER_OFF set) before they read 0.
 
 ================ ======= ======================================== ============== =====================
 LFSR             Length  One step                                 Value at reset Port
@@ -186,8 +187,9 @@ as it stands after the updates of every valid sample that the converter launched
 of none launched later. The update of each sample is applied to the entry as it stands after every earlier
 sample's update, so no update is ever lost, even when consecutive samples use the same entry. The value of STEP
 and ADAPT that applies to a sample is the one in the register 5 cycles after its code is formed (an exact edge
-only matters while the register is being changed during operation). A value written while the adc domain is
-stopped applies to the first valid sample after the next start.
+only matters while the register is being changed during operation). A sample's code is formed 4 cycles after the
+converter launches it. A value written while the adc domain is stopped applies to the first valid sample after
+the next start.
 
 Statistics
 ~~~~~~~~~~
@@ -203,7 +205,8 @@ Bits      Field      Format
 
 While STATS_ENABLE is 1, each valid sample adds 1 to the occupancy of its code's entry, and adds yA - yB (the
 16-bit outputs) to the error sum of the A half's entry and yB - yA to that of the B half's entry. A statistics
-window is the time between setting and clearing STATS_ENABLE. Software clears entries by writing them.
+window is the time between setting and clearing STATS_ENABLE. The value of STATS_ENABLE that applies to a
+sample is the one in the register 1 cycle after its code is formed. Software clears entries by writing them.
 
 Decimation and stream
 ~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +260,8 @@ Reserved bits read 0 and ignore writes.
                                   reserved before), all reset 0
    0x104    ADC_STATUS     adc    [0] ADC_STOPPED (read only). [1] STATS_IDLE (read only).
                                   [2] FIFO_OVERFLOW, set when a decimated sample could not enter the
-                                  clock-crossing FIFO; writing 1 clears it
+                                  clock-crossing FIFO; writing 1 clears it. It stays 0 while the
+                                  clocks run at their rated frequencies, through resets and stops
    0x108    STEP           adc    [4:0] STEP, reset 12
    0x10C    DITHER_DELAY   adc    [1:0] DITHER_DELAY, reset 0 (L = 2)
    0x1000   Tables         adc    Entry e of lane l (0 IA, 1 IB, 2 QA, 3 QB) at 0x1000 + 0x400 l + 8 e:
@@ -270,8 +274,8 @@ completes with SLVERR and changes nothing.
 
 A 64-bit entry is written as two words, word 0 first. The write of word 0 is kept in a staging register (one
 for the tables, one for the statistics) and changes no entry. The write of word 1 commits word 1 and the staged
-word 0 to the entry that word 1 addresses. A read of either word reads the entry from its memory. The staging
-registers reset to 0.
+word 0 to the entry that word 1 addresses. Word 0 stays staged after word 1 commits it, so another word 1 commits
+it again. A read of either word reads the entry from its memory. The staging registers reset to 0.
 
 Access rules
 ~~~~~~~~~~~~
@@ -303,7 +307,7 @@ DSP_STOPPED are 1), with their clocks gated off.
   has completed.
 - dsp start and stop work the same way with DSP_RUN. While the dsp domain is stopped, samples that arrive from
   the adc domain are discarded, so the crossing never backs up. A stream sample that is waiting for TREADY when
-  the domain stops is still delivered.
+  the domain stops is still delivered. DSP_STOPPED can read 1 while stream samples still wait for TREADY.
 - STATS_IDLE is 1 while STATS_ENABLE is 0 and every statistics update of the window has landed.
 
 Requests that meet
@@ -328,7 +332,9 @@ Word 1 written for another entry than word 0    Committed to the entry of word 1
 
 AXI4-Lite handling: AWREADY and WREADY rise together, for one cycle, in the cycle after AWVALID and WVALID are
 both seen high with no access in progress. ARREADY rises likewise for a read. BVALID and RVALID stay high until
-BREADY and RREADY. All five are registered and are low while the axi domain is in reset.
+BREADY and RREADY. All five are registered and are low while the axi domain is in reset. An access is in progress
+up to and including the edge on which its response is taken, so a request waiting then is seen on the next edge,
+and its READY is high in the cycle after that.
 
 Resets
 ------
@@ -357,7 +363,10 @@ Reset alone       Effect
 When ``adc_rst_n`` falls between adc_clk edges k and k+1, the logic sees its reset from edge k+3 on. The
 values launched on edges k+1 and k+2 still follow the sample path, and from edge k+3 on ``agc_i`` and ``agc_q``
 read 0 (and, in release 1.1, ``agc_valid`` reads 0 on the same edge). A fall less than the setup time of the
-first retiming flop before edge k+1 may or may not count that edge, and the edge is then one later.
+first retiming flop before edge k+1 may or may not count that edge, and the edge is then one later. For
+``dsp_rst_n`` and ``axi_rst_n``, with edges counted on their own clocks, ``m_axis_tvalid`` or AWREADY, WREADY,
+ARREADY, BVALID and RVALID are low from edge k+2 on, a DSP_CONTROL or DSP_STATUS access decided on edge k+1 or
+k+2 still completes with OKAY, and the logic resets on edge k+3.
 ``dsp_rst_n`` and ``axi_rst_n`` alone leave ``agc_*`` as they were.
 
 Minimum reset lengths are given in ``plan.rst`` together with their derivation.
@@ -444,8 +453,8 @@ table or statistics entry keeps it, so software should read such an entry back a
 answered with OKAY in the second row landed before the reset, which then returns an adc register (but not a
 table or statistics entry) to its reset value.
 
-While the bridge is in reset, an access to the adc side is answered at once with SLVERR, reads 0 and reaches
-no register. From the first decision edge that passes (Leaving reset), accesses complete normally.
+While the bridge is in reset, an access to the adc side is answered with SLVERR, reads 0 and reaches no
+register. Its BVALID or RVALID rises on the axi_clk edge after the decision edge, as for the dsp registers. From the first decision edge that passes (Leaving reset), accesses complete normally.
 
 Clock gating
 ------------
