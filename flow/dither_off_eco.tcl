@@ -1,4 +1,4 @@
-# Release 1.5 ECO, netlist edit: DITHER_OFF onto release 1.4's spare cells
+# Release 1.5 ECO, netlist edit: DITHER_OFF and the staging registers' reset onto release 1.4's spare cells
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -111,6 +111,59 @@ set connections {
   spare_c12_nor2_0      B   eco2_dither_off_west
   spare_c12_nor2_0      Y   eco2_dither_b_3
   {u_dither_gen.dither_b_out[3]$_DFF_P_} D eco2_dither_b_3
+}
+
+# Staging registers cleared by the adc reset
+# Each staging bit is an AO32 that takes the write data under a load select and holds its own
+# value under the inverse select. Synthesis and repair built both selects of each register as a
+# small tree of inverters from one AND2, seven nets in all. The tree stays as it was, ungated, and
+# each of the seven nets now reaches its AO32 pins through a spare AND with the inverse of the adc
+# reset (net3904, net3909 and net3920 are leaves of that reset's tree), so both arms of every
+# staging bit are 0 while the reset is asserted. Inverter inputs move to the ungated tree so that
+# every select passes one spare gate only.
+lappend connections {*}{
+  u_adc_registers._1328_ Y  eco2_table_load
+  u_adc_registers._1329_ A  eco2_table_load
+  rebuffer2090          A   eco2_table_load
+  spare_c14_nand2       A   eco2_table_load
+  spare_c14_nand2       B   net3920
+  spare_c14_nand2       Y   eco2_table_load_n
+  spare_c14_inv_0       A   eco2_table_load_n
+  spare_c14_inv_0       Y   u_adc_registers._0651_
+  u_adc_registers._1329_ Y  eco2_table_hold
+  spare_c14_and2        A   eco2_table_hold
+  spare_c14_and2        B   net3920
+  spare_c14_and2        Y   u_adc_registers._0652_
+  rebuffer2090          Y   eco2_table_hold_east
+  rebuffer2091          A   eco2_table_hold_east
+  spare_c40_and2        A   eco2_table_hold_east
+  spare_c40_and2        B   net3909
+  spare_c40_and2        Y   net2090
+  rebuffer2091          Y   eco2_table_load_east
+  spare_c40_ao32        A1  eco2_table_load_east
+  spare_c40_ao32        A2  net3909
+  spare_c40_ao32        B1  eco2_table_load_east
+  spare_c40_ao32        B2  net3909
+  spare_c40_ao32        Y   net2091
+
+  u_adc_registers._1362_ Y  eco2_stats_load
+  rebuffer2092          A   eco2_stats_load
+  spare_c40_nand2       A   eco2_stats_load
+  spare_c40_nand2       B   net3909
+  spare_c40_nand2       Y   eco2_stats_load_n
+  spare_c40_inv_0       A   eco2_stats_load_n
+  spare_c40_inv_0       Y   u_adc_registers._0685_
+  rebuffer2092          Y   eco2_stats_hold
+  u_adc_registers._1363_ A  eco2_stats_hold
+  spare_c62_and2        A   eco2_stats_hold
+  spare_c62_and2        B   net3904
+  spare_c62_and2        Y   net2092
+  u_adc_registers._1363_ Y  eco2_stats_load_west
+  spare_c14_ao32        A1  eco2_stats_load_west
+  spare_c14_ao32        A2  net3920
+  spare_c14_ao32        B1  eco2_stats_load_west
+  spare_c14_ao32        B2  net3920
+  spare_c14_ao32        Y   u_adc_registers._0686_
 }
 
 # Mapping table

@@ -78,6 +78,36 @@ foreach endpoint [lrange $endpoints 3 end] {
     puts $report [format "%-44s %-5s %-4s %8s ps  from %s" $endpoint [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack $flop]
   }
 }
+
+# Staging registers: the worst bit of each, from anywhere and from the adc reset
+puts $report ""
+set reset_clock [get_pins {u_adc_reset_sync.reset_stage[1]$_DFF_P_/CLK}]
+foreach register {table_stage stats_stage} {
+  set pins [get_pins "u_adc_registers.${register}\\\[*\\\]\$_DFFE_PP_/D"]
+  if {[llength $pins] != 32} {
+    error "[llength $pins] D pins of $register, 32 expected"
+  }
+  foreach {kind corner} {max slow min fast max fast min slow} {
+    foreach {from label} [list {} any $reset_clock reset] {
+      if {$from eq ""} {
+        set path [find_timing_paths -path_delay $kind -to $pins -corner $corner]
+      } else {
+        set path [find_timing_paths -path_delay $kind -from $from -to $pins -corner $corner]
+      }
+      set slack [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+      set start [expr {[llength $path] ? [get_full_name [get_property [lindex $path 0] startpoint]] : "-"}]
+      set end [expr {[llength $path] ? [get_full_name [get_property [lindex $path 0] endpoint]] : "-"}]
+      puts $report [format "%-44s %-5s %-4s %8s ps  from %s (%s)" "$register\[*\]/D ($label)" \
+        [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack $start $end]
+    }
+  }
+}
+
+# Slew, load and fanout limits of the whole layout
+puts $report ""
+puts $report [format "limit violations: slew %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 close $report
 
 # Scan chain report
