@@ -310,25 +310,28 @@ Supply pins               1.1's M9 straps and ring, unchanged
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 with ADC_CONTROL[3] DITHER_OFF, made in the metal layers alone, and takes 1.4's place
-in the receiver's top unchanged: the same outline and 406 signal pins (the hand-off's read-back of ``make
-handoff-eco2`` against 1.1's final DEF), the same memories, modes and scan ports, every cell of 1.4 in its place,
-and with DITHER_OFF left 0 every port behaves as in 1.4 in every cycle. ``make handoff-eco2`` writes 1.4's views
+Release 1.5 is release 1.4 with ADC_CONTROL[3] DITHER_OFF and with staging registers that clear at an adc reset,
+made in the metal layers alone, and takes 1.4's place in the receiver's top unchanged: the same outline and 406
+signal pins (the hand-off's read-back of ``make handoff-eco2`` against 1.1's final DEF), the same memories, modes
+and scan ports, every cell of 1.4 in its place, and with DITHER_OFF left 0 every port behaves as in 1.4 in every
+cycle, except for a word 1 written with no word 0 since a reset. ``make handoff-eco2`` writes 1.4's views
 from this layout into ``build/handoff-eco2/``, with the spare list ``rancagua_adc_spares.txt`` (each line ends in
-``used`` or ``free``) and the mask list ``rancagua_adc_masks.txt``. What differs from 1.4, from run 17:
+``used`` or ``free``) and the mask list ``rancagua_adc_masks.txt``. What differs from 1.4, from run 19:
 
 ========================= ==========================================================================================
 Item                      Release 1.5
 ========================= ==========================================================================================
 Register map              ADC_CONTROL[3] DITHER_OFF, reset 0, read back with RUN, ADAPT and STATS_ENABLE
                           (``interface.rst``, Dither off)
+Staging registers         cleared by the adc reset, as the register map gives; a word 1 written with no word 0
+                          since power-up or since an adc reset commits word 0 = 0
 Masks                     M2, M3, M4 and M5 and the vias V1 to V4 change (the mask list); every base layer, M1 and
                           V5 to M9 are 1.4's
 Scan                      chain 6 (adc_clk) is one flop longer than in 1.4 (Test), with the DITHER_OFF flop
                           ``spare_c62_flop`` between ``u_adc_registers.access_wdata[55]`` and
                           ``u_adc_registers.table_stage[23]``; the tester's program must take the longer chain
-Spares                    20 of the 910 are used, in clusters ``c09``, ``c11``, ``c12`` and ``c62``; the others stay
-                          tied and free for a later fix
+Spares                    29 of the 910 are used, in clusters ``c09``, ``c11``, ``c12``, ``c14``, ``c40`` and ``c62``;
+                          the others stay tied and free for a later fix
 Constraints               the stand-alone SDC of func and capture gives the DITHER_OFF flop the register file's
                           bound on the request fields (``eco2/dither_off.sdc``)
 ========================= ==========================================================================================
@@ -336,6 +339,11 @@ Constraints               the stand-alone SDC of func and capture gives the DITH
 Software that wrote 1 to the reserved bit 3 of ADC_CONTROL (for example with a read-modify-write of a value that
 had it set, or a write of all ones) now turns the dither off, and the tables' correction then takes out no dither.
 Drivers written for 1.4 must write 0 there. A read of ADC_CONTROL shows the bit.
+
+Only release 1.5 clears the staging registers at a reset. In releases 1.0 to 1.4 neither staging register is
+reset, at power-up or by ``adc_rst_n``, so a word 1 written with no word 0 since the reset commits whatever word 0
+was staged before it, or the value the flops powered up with. Software for those releases must write word 0
+before word 1 after every power-up and adc reset, which is also the order that the register map asks for.
 
 Metal-only fixes with the spares
 --------------------------------

@@ -275,7 +275,8 @@ completes with SLVERR and changes nothing.
 A 64-bit entry is written as two words, word 0 first. The write of word 0 is kept in a staging register (one
 for the tables, one for the statistics) and changes no entry. The write of word 1 commits word 1 and the staged
 word 0 to the entry that word 1 addresses. Word 0 stays staged after word 1 commits it, so another word 1 commits
-it again. A read of either word reads the entry from its memory. The staging registers reset to 0.
+it again. A read of either word reads the entry from its memory. The staging registers reset to 0 (from release
+1.5 on, as the integration notes say).
 
 Access rules
 ~~~~~~~~~~~~

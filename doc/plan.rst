@@ -696,9 +696,11 @@ comes from the same script.
 Release 1.5
 -----------
 
-Release 1.5 adds one control bit, ADC_CONTROL[3] DITHER_OFF, and is made in the metal layers alone on release
-1.4's routed layout with 1.4's spare cells. With the bit 0 the block is 1.4 in every cycle at every port; the
-pins, outline, memories, modes and scan ports are 1.4's, and adc_clk stays at 1.2 GHz. The level is
+Release 1.5 adds one control bit, ADC_CONTROL[3] DITHER_OFF, and clears the table and statistics staging
+registers with the adc reset, as the register map gives. It is made in the metal layers alone on release 1.4's
+routed layout with 1.4's spare cells. With the bit 0, and with word 0 written before word 1 after every adc
+reset, the block is 1.4 in every cycle at every port; the pins, outline, memories, modes and scan ports are
+1.4's, and adc_clk stays at 1.2 GHz. The level is
 ``rancagua_adc_eco2`` (top module ``rancagua_adc``). Its sources are 1.3's patched copy with the level's own
 RTL, model and bench patches in ``eco2/``, so the bench, coverage, mutants and the rtl check judge the new RTL,
 and ``files.synth`` is the synthesis of that RTL. Power, crossings and the extra bench are 1.4's.
@@ -728,8 +730,21 @@ registers and bit 3 of the register file's read data. We mapped each onto spares
   0x108 in one AND term of an AO332 (``_0825_``) with the read strobe. The term's address and data inputs now
   both take a new net from cluster ``c11``'s AO32, (address 0x108 and STEP[3]) or (address 0x100 and
   DITHER_OFF), with address 0x100 decoded by the cluster's AND2 and DITHER_OFF by its inverter.
-- Only adc_clk spares are used, 20 cells in four clusters. Equivalence and the rtl check compare the final
-  netlist with the synthesized and the written RTL.
+- The staging registers. The RTL patch adds both staging registers to the access engine's reset branch.
+  Each staging bit is an AO32 whose two arms take the write data under a load select and the bit's own value
+  under the inverse select. Synthesis and repair built the selects of each register as a small tree of
+  inverters from one AND2, four nets for the tables (``_0651_``, ``_0652_``, ``net2090``, ``net2091``) and three
+  for the statistics (``_0685_``, ``net2092``, ``_0686_``). The trees stay as they were and ungated, every
+  inverter taking its input from the tree, and each of the seven nets now reaches its AO32 pins through one
+  spare AND with a leaf of the adc reset's inverse (``net3904``, ``net3909``, ``net3920``), so both arms of every
+  bit are 0 while the reset is asserted. Cluster ``c62`` among the staging registers has one AND2 left after
+  DITHER_OFF, which takes the 32-load statistics select. The other six come from the two nearest clusters:
+  ``c14`` (AND2, AO32, and a NAND2 with an inverter) for three selects in the west half, and ``c40`` (the same)
+  for three in the east half. The farthest
+  load of a new AND lies 26.5 um from it. The worst setup slack into the staging registers falls from
+  +182.2 ps to +126.8 ps at SS, and hold is unchanged.
+- 29 spares in six clusters are used. ``c40`` belongs to dsp_clk, but only its gates are used, for adc_clk
+  logic. Equivalence and the rtl check compare the final netlist with the synthesized and the written RTL.
 
 Scan
 ~~~~
@@ -744,16 +759,16 @@ Edit and routing
 
 The ECO is one scripted stage on 1.4's final database (``make eco2-layout``):
 
-1. The edit (``flow/dither_off_eco.tcl``) lifts do-not-touch on the 20 used spares and the seven tie nets it
+1. The edit (``flow/dither_off_eco.tcl``) lifts do-not-touch on the 29 used spares and the nine tie nets it
    cuts, makes the connections and sets the flag again; the database refuses to connect a pin of a flagged
-   instance or net. It cuts 42 spare inputs from their ties; each tie cell keeps driving its cluster's other
+   instance or net. It cuts 62 spare inputs from their ties; each tie cell keeps driving its cluster's other
    inputs. It checks the spares and cut pins against the table, and that no cell moved.
-2. Nets whose wiring stays on M2 to M5 lose their wiring and are routed again (46 nets). Two nets with wiring
+2. Nets whose wiring stays on M2 to M5 lose their wiring and are routed again (66 nets). Two nets with wiring
    on M6 and M7 only lose a pin: the gated clock leaf of the flop, and STEP[3]'s net to the AO332. Their wiring
    to that pin is trimmed on the DEF (``scripts/eco_wiring.py trim``), cut below any via to M6 so that no mask
    above M5 changes, and the rest kept.
 3. A scratch run reads the edited DEF, makes every other net special with its wiring as special wires,
-   and routes the 46 nets on M2 to M5 alone (``flow/dither_off_route.tcl``). The router cannot move a held
+   and routes the 66 nets on M2 to M5 alone (``flow/dither_off_route.tcl``). The router cannot move a held
    wire, so nothing else changes.
 4. The routed nets' wiring is spliced into the edited DEF (``scripts/eco_wiring.py splice``), which fails on a
    wire or via outside M2 to M5. The final stage reads the result as the level's database and writes its views.
@@ -776,7 +791,11 @@ Tests
 
 The locked bench writes 0xFFFFFFF8 to ADC_CONTROL in its register run and expects 0 back, since bit 3 was
 reserved. The level's bench patch changes that one case to the new map and adds the DITHER_OFF cases; every
-other case of the locked bench is unchanged and runs with the bit 0.
+other case of the locked bench is unchanged and runs with the bit 0. The patch also starts the
+``reset_tables`` run with the staging cases, for the tables and the statistics: word 1 alone after power-up,
+after a dsp and an axi reset, and after adc resets with the bridge idle or with a word 0 write caught in it.
+The power-up case can only fail where flops start unknown or random, as in the four-state run and the
+sign-off's gate-level runs.
 
 Own checks
 ~~~~~~~~~~
