@@ -27,6 +27,7 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 16   1.4, clean clone, five    a8b4100  +26.7      0       +9.8       0         0     10,495
 17   1.5 ECO, SIGNOFF OPEN     0045e60  +26.7      0       +9.8       0         0     10,495
 18   1.5, clean clone, six     93657bb  +26.7      0       +9.8       0         0     10,495
+19   1.5 staging reset, OPEN   ee359ad  +26.7      0       +9.8       0         0     10,495
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
@@ -43,4 +44,6 @@ through ``make signoff`` from a clean checkout and release 1.4 through ``--relea
 ``rancagua_adc_eco2``, a metal-only ECO on run 15's layout with 20 of its spares; its sign-off is open on one
 item that the command counts wrongly (a new V1 via as an M1 change), and its area is run 15's. Run 18 took all
 six levels through ``make signoff`` from a clean checkout and release 1.5 through ``--release``; its figures are
-those of runs 08 to 17, and release 1.5 stays open on the same item.
+those of runs 08 to 17, and release 1.5 stays open on the same item. Run 19 adds the staging registers' reset to release
+1.5's ECO, on 29 spares in all, from the inputs of ``ee359ad``; its sign-off stays open on the same item, which
+now counts 64 vias, and its area is run 15's.

@@ -26,7 +26,7 @@ and new wiring marked).
 | 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
 | 1.3 | `ac74b74` | 14, clean clone | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), 1.3 also with `--release`; own checks pass on all four layouts | Release 1.1 with its standard-cell power cut from 34.98 to 26.71 mW by 14 clock gates in the half-bands (level `rancagua_adc_lp`): every port as in 1.1 in every cycle, the same pins and outline, its own synthesis and layout |
 | 1.4 | `a8b4100` | 16, clean clone | SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks), 1.4 also with `--release`; own checks pass on all five layouts, the spare inventory among them | Release 1.3 with 65 clusters of spare cells for metal-only fixes (level `rancagua_adc_spare`): 1.3's RTL and synthesis laid out anew with 910 spares, the same pins, outline and chain lengths |
-| 1.5 | `93657bb` | 18, clean clone | SIGNOFF OPEN at `rancagua_adc_eco2` (29 passed; the frozen check's item `layer/M1` open as a fault of the command, so `--release` gives SIGNOFF FAIL on it), SIGNOFF PASS at the other five levels; own checks pass on all six layouts, the spare inventory with the used spares and the mask list among them | ADC_CONTROL[3] DITHER_OFF by a metal-only ECO on 1.4's routed layout (level `rancagua_adc_eco2`): 20 of 1.4's spares, no cell added, moved or resized, masks M2 to M5 and V1 to V4 |
+| 1.5 | `4c50540` | 19 | SIGNOFF OPEN at `rancagua_adc_eco2` (29 passed; the frozen check's item `layer/M1` open as a fault of the command, so `--release` gives SIGNOFF FAIL on it); own checks pass, the spare inventory with the used spares and the mask list among them; the other five levels as in run 18 | ADC_CONTROL[3] DITHER_OFF, and the table and statistics staging registers cleared by the adc reset, by a metal-only ECO on 1.4's routed layout (level `rancagua_adc_eco2`): 29 of 1.4's spares, no cell added, moved or resized, masks M2 to M5 and V1 to V4 |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
@@ -41,9 +41,10 @@ with the stages of 1.0, 1.3's settings and its own (`flow/settings_spare.tcl`), 
 `flow/spares.tcl` between global placement and the scan stitch, in the outline and with the pins of 1.1's final
 DEF; its configuration is `signoff/rancagua_adc_spare.toml`. Release 1.5 adds its own RTL, model and bench patches
 in `eco2/` to 1.3's copy under `build/eco2/`, synthesizes it, and makes the change as a metal-only ECO on 1.4's final
-database: the edit onto 1.4's spares (`flow/dither_off_eco.tcl`), the changed nets routed alone on M2 to M5 with
-every other net held (`flow/dither_off_route.tcl`, `scripts/eco_wiring.py`) and the final views
-(`flow/dither_off_final.tcl`); its configuration is `signoff/rancagua_adc_eco2.toml`.
+database: the edit of DITHER_OFF and of the staging registers' reset onto 1.4's spares
+(`flow/dither_off_eco.tcl`), the changed nets routed alone on M2 to M5 with every other net held
+(`flow/dither_off_route.tcl`, `scripts/eco_wiring.py`) and the final views (`flow/dither_off_final.tcl`); its
+configuration is `signoff/rancagua_adc_eco2.toml`.
 
 ## Targets and results
 
@@ -63,22 +64,23 @@ same final DEF ([runs/14_release_1_3_clean.rst](runs/14_release_1_3_clean.rst)).
 run 15, the layout of commit `2684fe2`'s inputs ([runs/15_release_1_4_spare.rst](runs/15_release_1_4_spare.rst)),
 which run 16, a fresh clone of `a8b4100` through `make signoff` at all five levels, `signoff run --release` on
 the level and `make handoff-spare`, repeated with the same final DEF
-([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Release 1.5 figures come from run 17, the ECO
-built from the inputs of `0045e60` ([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)), which run 18,
-a fresh clone of `93657bb` through `make signoff` at all six levels, `signoff run --release` on the level and
-`make handoff-eco2`, repeated with the same final DEF
+([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Release 1.5 figures come from run 19, the ECO
+with DITHER_OFF and the staging registers' reset built from the inputs of `ee359ad`
+([runs/19_release_1_5_staging_reset.rst](runs/19_release_1_5_staging_reset.rst)). DITHER_OFF alone was built in
+run 17 ([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)) and repeated by run 18, a fresh clone of
+`93657bb` through `make signoff` at all six levels
 ([runs/18_release_1_5_clean.rst](runs/18_release_1_5_clean.rst)). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 17, repeated by run 18 at `93657bb`) |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 19 at `ee359ad`) |
 |---|---|---|---|---|---|---| --- |
-| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) | +26.7 ps worst (func and capture, SS), the same path as 1.4; DITHER_OFF paths +128.0 ps worst (write data to the flop) |
-| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) | +9.8 ps worst; DITHER_OFF paths +30.6 ps worst (the flop's scan input at FF) |
-| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed | 42,010 at synthesis (1.3's netlist); 49,230 placed, 910 of them spares in 65 clusters | 1.4's 49,230 placed cells; 20 spares used, 0 cells added, removed, moved or resized (goals 0) |
+| Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) | +26.7 ps worst (func and capture, SS), the same path as 1.4; in the ECO stage's report DITHER_OFF paths +125.8 ps worst (write data to the flop) and the staging registers +126.8 ps |
+| Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) | +9.8 ps worst; DITHER_OFF paths +30.5 ps worst (the flop's scan input at FF) |
+| Cells | about 48,000 | 45,031 at synthesis, HB1_TAPS = 47 (the accepted length nearest 48,000) | 44,871 at synthesis of the patched RTL; 7 cells added by the ECO | 45,287 at synthesis of the grade's RTL at 714.2 ps; 51,939 placed | 42,010 at synthesis of the gated RTL (2,861 fewer than 1.1: the hold muxes of the gated groups); 48,126 placed | 42,010 at synthesis (1.3's netlist); 49,230 placed, 910 of them spares in 65 clusters | 1.4's 49,230 placed cells; 29 spares used, 0 cells added, removed, moved or resized (goals 0) |
 | Outline | 1.3 times as tall as wide, 52%; die at most 20,800 um2 | 126.36 x 164.16 um, 1.30, 20,743 um2 | unchanged (frozen) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.1: outline, pins, pin order) | unchanged (frozen against 1.4: outline, pins, pin order, base layers, clock tree with the moved flop) |
-| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |  | 0 added, 0 moved, 0 removed, 0 resized; 48 nets changed (46 routed on M2 to M5, 2 trimmed); masks M2 to M5 and V1 to V4 |
+| ECO goals | cells added at most 9, none moved or removed, nets rerouted at most 15 | | 7 added, 0 moved, 0 removed, 13 nets rerouted | |  |  | 0 added, 0 moved, 0 removed, 0 resized; 68 nets changed (66 routed on M2 to M5, 2 trimmed); masks M2 to M5 and V1 to V4 |
 | Skew per fast domain, every mode | 80 ps | 23.1 ps worst, routed and extracted (clock report) | 23.0 ps worst | 63.8 ps worst (adc_clk, port branch included) | 16.8 ps worst (adc_clk func, FF); each of the 14 gated subtrees within 6.3 ps | 20.5 ps worst (dsp_clk func, SS) | 20.5 ps worst (dsp_clk func, SS); adc_clk's ungated branch 11.6 ps at SS with the moved flop |
-| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included | 257.1 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) | 257.2 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) |
-| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean | met; worst output slack +61.4 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean | met; worst output slack +60.6 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean |
+| Insertion per fast domain, every mode | 350 ps | 284.5 ps worst (adc_clk func, SS), 247.5 ps dsp_clk | 284.5 ps, 247.5 ps | 264.6 ps worst (adc_clk func, SS), 259.1 ps dsp_clk | 262.8 ps adc_clk, 271.5 ps dsp_clk (func, SS), gates included | 257.1 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) | 257.4 ps adc_clk (shift, SS), 273.9 ps dsp_clk (func, SS) |
+| Converter, dither and agc ports | 330/40 ps in, 375 ps out | met; worst output slack 51 ps (cnv_dither_b[1], SS) | met; agc_valid setup +67.4 ps at SS, +205.5 ps at FF; hold +185.4 ps at FF | met at 714.2 ps; outputs +23.0 ps setup at SS; port registers within 32.7 ps of the mean (limit 35.7 ps) | met; worst output slack +72.5 ps (cnv_dither_a[3], SS); port registers within 3.3 ps of the mean | met; worst output slack +61.4 ps (cnv_dither_b[2], SS); port registers within 2.0 ps of the mean | met; worst output slack +60.2 ps (cnv_dither_b[2], SS); port registers within 2.1 ps of the mean |
 | Throughput | 8 adc_clk cycles per output | 8 | 8 | 8 | 8 | 8 | 8 |
 | agc latency | 12 cycles | 9 | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it | 9, agc_valid with it |
 | Idle standard-cell power, the higher of idle from reset and between bursts | 15% of the workload | 7.28% (from reset; 7.20% between bursts, run 10 at `6e62afa`) | 7.28% (from reset; 7.19% between bursts) | 6.94% (higher of the two, of 39.4 mW) | 8.56% (2.30 mW of 26.91 mW; 1.1: 2.57 mW) | 8.83% (2.37 mW of 26.82 mW) | 8.83% (2.37 mW of 26.82 mW) |
@@ -91,7 +93,7 @@ a fresh clone of `93657bb` through `make signoff` at all six levels, `signoff ru
 | Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) | 96.7% and 95.8% on the patched RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged | unchanged; new wiring on M2 to M5 only |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 28 passed, with `--record`: every check but `frozen`, whose item `layer/M1` counts the 46 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged; in run 18 from a clean clone of `93657bb`, SIGNOFF OPEN, 29 passed (record compared), the same item open; `--release` SIGNOFF FAIL on that item, 29 passed; releases 1.0 to 1.4 at the same commit SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 29 passed (record compared with run 17's rows): every check but `frozen`, whose item `layer/M1` counts the 64 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged; `--release` SIGNOFF FAIL on that item, 29 passed; releases 1.0 to 1.4 SIGNOFF PASS in run 18, whose final DEFs run 19's build folder rebuilt unchanged |
 
 ## Status
 
@@ -137,20 +139,17 @@ only after `a8b4100`) with an empty HOME: 9 passed, 0 failed, 1,212 s
 ([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item was open in `signoff/pending` then.
 The figures in this README come from the runs named in each column.
 
-Open for release 1.5 (run 18): from a fresh clone of `93657bb` with an empty `build/`, `make signoff` gave
-SIGNOFF PASS for the five earlier levels with run 16's verdicts and their final DEFs, and SIGNOFF OPEN for
-`rancagua_adc_eco2`: 29 checks passed (equivalence with the patched synthesis, the rtl, bench, coverage and
-mutant checks on the patched RTL, the goals of no cell added, removed, moved or resized, and the record among
-them) and one item open, the frozen check's `layer/M1` (listed in `signoff/pending` as a fault of the command,
-below). The command returns 0 on an open verdict, so the exit status 0 of `make signoff` (9,562 s) does not
-mean that the level is signed off. Every own check passed on all six layouts, release 1.5's spare inventory
-with the used spares and its mask list among them, and release 1.5's final DEF is run 17's. In the same clone
-`signoff run --release` on the level gave SIGNOFF FAIL, 29 passed, on that one item, since a release admits no
-open row, and `make handoff-eco2` wrote and read back every view, the spare list and the mask list with the
-abstract's pins equal to 1.1's. The frozen check, run again at version 1.6d with `signoff/pending` emptied,
-still counts the 46 new V1 vias as M1 changes. CI passed from a fresh clone of `93657bb` with an empty HOME
-folder: 10 passed, 0 failed, 927 s ([runs/18_release_1_5_clean.rst](runs/18_release_1_5_clean.rst)). Release
-1.5 is built and checked in full; it stays open on the command's item alone.
+Open for release 1.5 (run 19): release 1.5 now also clears the table and statistics staging registers with the
+adc reset, as the register map gives, by the same metal-only ECO on nine more of 1.4's spares. On the inputs of
+`ee359ad`, the sign-off of `rancagua_adc_eco2` gave SIGNOFF OPEN: 29 checks passed (equivalence with the mended
+RTL's synthesis, the rtl, bench, gate-level, coverage and mutant checks on the mended RTL, the goals of no cell
+added, removed, moved or resized, and the record among them) and one item open, the frozen check's `layer/M1`
+(listed in `signoff/pending` as a fault of the command, below). The command returns 0 on an open verdict, so an
+exit status of 0 does not mean that the level is signed off. `signoff run --release` on the level gave SIGNOFF
+FAIL, 29 passed, on that one item. Every own check of the level passed, the spare inventory with 29 used spares
+and the mask list among them. The five earlier levels are unchanged: run 19's build folder rebuilt their final
+DEFs identical to run 18's, where they gave SIGNOFF PASS. Release 1.5 is built and checked in full; it stays open
+on the command's item alone.
 
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
@@ -185,14 +184,21 @@ Open and known limits:
   power, and its memory figure moved by 0.11 mW with the pins' activity; both are estimates as before.
 - The directed bench of the grade (`grade_1g4/tb/front_end_tb.sv`) counts for coverage and mutants, but not at
   a release; the grade's release bars rest on the locked bench alone.
-- Release 1.5's frozen check fails one item, `layer/M1`: the command counts each of the ECO's 46 new V1 vias
+- Release 1.5's frozen check fails one item, `layer/M1`: the command counts each of the ECO's 64 new V1 vias
   as an M1 change, because the via's definition holds an M1 landing. Each landing lies inside a cell's M1 pin
   and ASAP7 cells have their pins on M1 alone, so no metal-only fix can avoid them. The item stands in
   `signoff/pending` as a fault of the command; the mask list (`make eco2-mask-list`, an XOR of the 1.4 and 1.5
   GDS layer by layer, seen failing on a moved cell) stands in and shows M1 and every base layer unchanged.
 - The sign-off command allows twelve bench runs, which the locked bench fills, so release 1.5's DITHER_OFF
-  cases run inside the `dither` run after its own checks and a second power-up, not as runs of their own.
-  The bench cannot see the exact edge w + 1 at the ports while a write is in flight, only at a start.
+  cases run inside the `dither` run after its own checks and a second power-up, and its staging cases at the
+  start of `reset_tables`, not as runs of their own. The bench cannot see the exact edge w + 1 at the ports
+  while a write is in flight, only at a start. The staging cases catch only a word 0 write in the bridge at an
+  adc reset (not a word 1 write or a read), use minimum-length resets, do not show that the two staging
+  registers are separate, and fail the in-flight cases only if none of the 18 resets caught the write. The
+  power-up case can fail only where flops start unknown or random (the four-state bench and the sign-off's
+  gate-level runs), since a two-state simulation starts them at 0.
+- Releases 1.0 to 1.4 keep the staging registers through every reset and power them up unknown, so software
+  for them must write word 0 before word 1 after every power-up and adc reset (`doc/integration.rst`).
 - Release 1.5 holds DITHER_OFF in a spare flop outside `u_adc_registers`, so the register file's crossing bound
   in `constraints/crossings.sdc` misses it; its modes read `eco2/dither_off.sdc` as well, and so does its
   hand-off SDC. Chain 6 is one flop longer than in 1.4, which the tester's program must take.
@@ -217,7 +223,9 @@ port's write priority came just before it, from the measured upset rate and from
 need a reason from a report, a review or a failing test, and a run record that gives it. Release 1.2 changes only the
 front end, by the patch `grade_1g4/rtl.patch` of commit `068f6cf`, from the classes that run 11 measured.
 Release 1.3 changes only the half-band decimator, its clock-gate wrapper and their instantiation, by the patch
-`lp/rtl.patch`, from the power classes and load duties that run 13 measured.
+`lp/rtl.patch`, from the power classes and load duties that run 13 measured. Release 1.5 changes only the adc
+register file, the dither generator and their instantiation, by the patch `eco2/rtl.patch`: DITHER_OFF, and the
+staging registers in the reset branch from the test that failed on the RTL before it (run 19).
 
 ## Layout of the repository
 
