@@ -366,8 +366,8 @@ values launched on edges k+1 and k+2 still follow the sample path, and from edge
 read 0 (and, in release 1.1, ``agc_valid`` reads 0 on the same edge). A fall less than the setup time of the
 first retiming flop before edge k+1 may or may not count that edge, and the edge is then one later. For
 ``dsp_rst_n`` and ``axi_rst_n``, with edges counted on their own clocks, ``m_axis_tvalid`` or AWREADY, WREADY,
-ARREADY, BVALID and RVALID are low from edge k+2 on, a DSP_CONTROL or DSP_STATUS access decided on edge k+1 or
-k+2 still completes with OKAY, and the logic resets on edge k+3.
+ARREADY, BVALID and RVALID are low from edge k+2 on and the logic resets on edge k+3, and a DSP_CONTROL or
+DSP_STATUS access decided on dsp_clk edge k+1 or k+2 of a dsp reset still completes with OKAY.
 ``dsp_rst_n`` and ``axi_rst_n`` alone leave ``agc_*`` as they were.
 
 Minimum reset lengths are given in ``plan.rst`` together with their derivation.

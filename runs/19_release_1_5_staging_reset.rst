@@ -21,8 +21,9 @@ Other registers
 Every other register for which the register map or the Resets table gives a reset value was read in the
 patched RTL, and each is in its domain's reset branch: RUN, ADAPT, STATS_ENABLE, DITHER_OFF, FIFO_OVERFLOW,
 STEP (12) and DITHER_DELAY in ``adc_registers.sv``, the dither LFSRs (their seeds) and port registers in
-``dither_gen.sv``, DSP_RUN in ``axil_regs.sv``, and STREAM_OVERFLOW and DROP_COUNT in ``stream_out.sv``. The two
-staging registers were the only ones missing.
+``dither_gen.sv``, DSP_RUN in ``axil_regs.sv``, and STREAM_OVERFLOW and DROP_COUNT in ``stream_out.sv``. So are the
+CIC state, the half-band state and the stream buffer, which the Resets table clears. The two staging registers
+were the only ones missing.
 
 Mapping
 -------
