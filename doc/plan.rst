@@ -741,8 +741,8 @@ registers and bit 3 of the register file's read data. We mapped each onto spares
   DITHER_OFF, which takes the 32-load statistics select. The other six come from the two nearest clusters:
   ``c14`` (AND2, AO32, and a NAND2 with an inverter) for three selects in the west half, and ``c40`` (the same)
   for three in the east half. The farthest
-  load of a new AND lies 26.5 um from it. The worst setup slack into the staging registers falls from
-  +182.2 ps to +126.8 ps at SS, and hold is unchanged.
+  load of a new AND lies 26.5 um from it. The worst setup slack into the staging registers is +126.8 ps at SS
+  in the stage report, and their hold slack at FF stays +40.5 ps.
 - 29 spares in six clusters are used. ``c40`` belongs to dsp_clk, but only its gates are used, for adc_clk
   logic. Equivalence and the rtl check compare the final netlist with the synthesized and the written RTL.
 
