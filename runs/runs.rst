@@ -28,6 +28,7 @@ Run  Stage reached             Commit   WNS ps     TNS ps  Hold ps    Overflow  
 17   1.5 ECO, SIGNOFF OPEN     0045e60  +26.7      0       +9.8       0         0     10,495
 18   1.5, clean clone, six     93657bb  +26.7      0       +9.8       0         0     10,495
 19   1.5 staging reset, OPEN   ee359ad  +26.7      0       +9.8       0         0     10,495
+20   1.5, clean clone, six     7f4c09e  +26.7      0       +9.8       0         0     10,495
 ==== ========================= ======== ========== ======= ========== ========= ===== ==========
 
 pl.: at placement with ideal clocks; gp: the placer's final density overflow. Overflow 0 is global routing.
@@ -46,4 +47,5 @@ item that the command counts wrongly (a new V1 via as an M1 change), and its are
 six levels through ``make signoff`` from a clean checkout and release 1.5 through ``--release``; its figures are
 those of runs 08 to 17, and release 1.5 stays open on the same item. Run 19 adds the staging registers' reset to release
 1.5's ECO, on 29 spares in all, from the inputs of ``ee359ad``; its sign-off stays open on the same item, which
-now counts 64 vias, and its area is run 15's.
+now counts 64 vias, and its area is run 15's. Run 20 took all six levels through ``make signoff`` from a clean
+checkout and release 1.5 through ``--release``; its figures are those of runs 08 to 19.

@@ -26,7 +26,7 @@ and new wiring marked).
 | 1.2 | `1d9f8f7` | 12, clean clone | SIGNOFF PASS at all three levels (29, 30 and 30 checks), the grade also with `--release`; own checks pass on all three layouts | The 1.4 GHz speed grade of 1.1 (level `rancagua_adc_1g4`): adc_clk at 714.2 ps, the same pins and outline, its own synthesis and layout |
 | 1.3 | `ac74b74` | 14, clean clone | SIGNOFF PASS at all four levels (29, 30, 30 and 30 checks), 1.3 also with `--release`; own checks pass on all four layouts | Release 1.1 with its standard-cell power cut from 34.98 to 26.71 mW by 14 clock gates in the half-bands (level `rancagua_adc_lp`): every port as in 1.1 in every cycle, the same pins and outline, its own synthesis and layout |
 | 1.4 | `a8b4100` | 16, clean clone | SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks), 1.4 also with `--release`; own checks pass on all five layouts, the spare inventory among them | Release 1.3 with 65 clusters of spare cells for metal-only fixes (level `rancagua_adc_spare`): 1.3's RTL and synthesis laid out anew with 910 spares, the same pins, outline and chain lengths |
-| 1.5 | `4c50540` | 19 | SIGNOFF OPEN at `rancagua_adc_eco2` (29 passed; the frozen check's item `layer/M1` open as a fault of the command, so `--release` gives SIGNOFF FAIL on it); own checks pass, the spare inventory with the used spares and the mask list among them; the other five levels as in run 18 | ADC_CONTROL[3] DITHER_OFF, and the table and statistics staging registers cleared by the adc reset, by a metal-only ECO on 1.4's routed layout (level `rancagua_adc_eco2`): 29 of 1.4's spares, no cell added, moved or resized, masks M2 to M5 and V1 to V4 |
+| 1.5 | `7f4c09e` | 20, clean clone | SIGNOFF OPEN at `rancagua_adc_eco2` (29 passed; the frozen check's item `layer/M1` open as a fault of the command, so `--release` gives SIGNOFF FAIL on it), SIGNOFF PASS at the other five levels; own checks pass on all six layouts, the spare inventory with the used spares and the mask list among them | ADC_CONTROL[3] DITHER_OFF, and the table and statistics staging registers cleared by the adc reset, by a metal-only ECO on 1.4's routed layout (level `rancagua_adc_eco2`): 29 of 1.4's spares, no cell added, moved or resized, masks M2 to M5 and V1 to V4 |
 
 Each release is named by its commit on main. A tag may be added for a release, but nothing depends on one. Run 10 rebuilt release 1.0 at `6e62afa` to the same final DEF as run 08 and signed it off again. Release 1.0 is rebuilt unchanged by `make` from `rtl/`, `tb/`, the constraints and the flow. Release 1.1
 is the patches in `eco/` applied to a copy under `build/eco/`, its own synthesis, and the ECO stage
@@ -66,12 +66,14 @@ which run 16, a fresh clone of `a8b4100` through `make signoff` at all five leve
 the level and `make handoff-spare`, repeated with the same final DEF
 ([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). Release 1.5 figures come from run 19, the ECO
 with DITHER_OFF and the staging registers' reset built from the inputs of `ee359ad`
-([runs/19_release_1_5_staging_reset.rst](runs/19_release_1_5_staging_reset.rst)). DITHER_OFF alone was built in
+([runs/19_release_1_5_staging_reset.rst](runs/19_release_1_5_staging_reset.rst)), which run 20, a fresh clone of
+`7f4c09e` through `make signoff` at all six levels, `signoff run --release` on the level and `make handoff-eco2`,
+repeated with the same final DEF ([runs/20_release_1_5_clean.rst](runs/20_release_1_5_clean.rst)). DITHER_OFF alone was built in
 run 17 ([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)) and repeated by run 18, a fresh clone of
 `93657bb` through `make signoff` at all six levels
 ([runs/18_release_1_5_clean.rst](runs/18_release_1_5_clean.rst)). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 19 at `ee359ad`) |
+| Target | Limit | 1.0 (run 08, `6777898`) | 1.1 (run 10, `6e62afa`) | 1.2 (run 11, repeated by run 12 at `1d9f8f7`) | 1.3 (run 13, repeated by run 14 at `ac74b74`) | 1.4 (run 15, repeated by run 16 at `a8b4100`) | 1.5 (run 19, repeated by run 20 at `7f4c09e`) |
 |---|---|---|---|---|---|---| --- |
 | Setup, func, shift and capture, SS with 5% OCV | 0 ps | +23.4 ps worst (adc_clk, front end); dsp_clk +28.2 ps | +23.4 ps worst, the same path | +17.6 ps worst at 714.2 ps (dsp_clk, half-band); adc_clk outputs +23.0 ps | +30.4 ps worst (dsp_clk, HB2 tree stage 0) | +26.7 ps worst (func and capture, SS) | +26.7 ps worst (func and capture, SS), the same path as 1.4; in the ECO stage's report DITHER_OFF paths +125.8 ps worst (write data to the flop) and the staging registers +126.8 ps |
 | Hold, every mode, SS and FF | 0 ps | +9.3 ps worst | +9.4 ps worst | +4.2 ps worst (converter outputs in shift at FF) | +8.6 ps worst (capture at FF, register port input) | +9.8 ps worst (func, shift and capture at FF) | +9.8 ps worst; DITHER_OFF paths +30.5 ps worst (the flop's scan input at FF) |
@@ -93,7 +95,7 @@ run 17 ([runs/17_release_1_5_eco2.rst](runs/17_release_1_5_eco2.rst)) and repeat
 | Coverage | 90% lines and branches | 96.7% and 95.7% | 96.7% and 95.8% | 96.6% and 95.8% | 96.7% and 95.7% on the gated RTL | 96.7% and 95.7% (1.3's RTL) | 96.7% and 95.8% on the patched RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); an inverted gate enable among those caught | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor) |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M8 ring and M9 straps | unchanged | unchanged | unchanged | unchanged | unchanged; new wiring on M2 to M5 only |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 29 passed (record compared with run 17's rows): every check but `frozen`, whose item `layer/M1` counts the 64 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged; `--release` SIGNOFF FAIL on that item, 29 passed; releases 1.0 to 1.4 SIGNOFF PASS in run 18, whose final DEFs run 19's build folder rebuilt unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen and goals judged, record compared); `--release` SIGNOFF PASS, 30 checks; release 1.0 at the same commit SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks (frozen against 1.1, the IR goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 and 1.1 at the same commit SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0, 1.1 and 1.2 at the same commit SIGNOFF PASS | SIGNOFF PASS, 29 checks in run 15 (record written with `--record`); in run 16 from a clean clone of `a8b4100`, SIGNOFF PASS, 30 checks (frozen against 1.1, the standard-cell power goal and the record judged); `--release` SIGNOFF PASS, 30 checks; releases 1.0 to 1.3 at the same commit SIGNOFF PASS | SIGNOFF OPEN, 29 passed (record compared with run 17's rows): every check but `frozen`, whose item `layer/M1` counts the 64 new V1 vias as M1 and is open as a tool row; the mask list from the GDS shows M1 unchanged; `--release` SIGNOFF FAIL on that item, 29 passed; in run 20 from a clean clone of `7f4c09e` the same verdicts, and releases 1.0 to 1.4 at the same commit SIGNOFF PASS |
 
 ## Status
 
@@ -139,17 +141,20 @@ only after `a8b4100`) with an empty HOME: 9 passed, 0 failed, 1,212 s
 ([runs/16_release_1_4_clean.rst](runs/16_release_1_4_clean.rst)). No item was open in `signoff/pending` then.
 The figures in this README come from the runs named in each column.
 
-Open for release 1.5 (run 19): release 1.5 now also clears the table and statistics staging registers with the
-adc reset, as the register map gives, by the same metal-only ECO on nine more of 1.4's spares. On the inputs of
-`ee359ad`, the sign-off of `rancagua_adc_eco2` gave SIGNOFF OPEN: 29 checks passed (equivalence with the mended
-RTL's synthesis, the rtl, bench, gate-level, coverage and mutant checks on the mended RTL, the goals of no cell
-added, removed, moved or resized, and the record among them) and one item open, the frozen check's `layer/M1`
-(listed in `signoff/pending` as a fault of the command, below). The command returns 0 on an open verdict, so an
-exit status of 0 does not mean that the level is signed off. `signoff run --release` on the level gave SIGNOFF
-FAIL, 29 passed, on that one item. Every own check of the level passed, the spare inventory with 29 used spares
-and the mask list among them. The five earlier levels are unchanged: run 19's build folder rebuilt their final
-DEFs identical to run 18's, where they gave SIGNOFF PASS. Release 1.5 is built and checked in full; it stays open
-on the command's item alone.
+Open for release 1.5 (run 20): release 1.5 now also clears the table and statistics staging registers with the
+adc reset, as the register map gives, by the same metal-only ECO on nine more of 1.4's spares (run 19). From a
+fresh clone of `7f4c09e` with an empty `build/` and an empty HOME folder, `make signoff` gave SIGNOFF PASS for
+the five earlier levels with their earlier final DEFs, and SIGNOFF OPEN for `rancagua_adc_eco2`: 29 checks
+passed (equivalence with the mended RTL's synthesis, the rtl, bench, gate-level, coverage and mutant checks on
+the mended RTL, the goals of no cell added, removed, moved or resized, and the record among them) and one item
+open, the frozen check's `layer/M1` (listed in `signoff/pending` as a fault of the command, below). The command
+returns 0 on an open verdict, so the exit status 0 of `make signoff` (9,804 s) does not mean that the level is
+signed off. Every own check passed on all six layouts, release 1.5's spare inventory with 29 used spares and its
+mask list among them, and release 1.5's final DEF is run 19's. In the same clone `signoff run --release` on the
+level gave SIGNOFF FAIL, 29 passed, on that one item, and `make handoff-eco2` wrote and read back every view, the
+spare list and the mask list, with the abstract's pins equal to 1.1's. CI passed from a fresh clone of `7f4c09e`
+with HOME unset: 10 passed, 0 failed, 1,564 s ([runs/20_release_1_5_clean.rst](runs/20_release_1_5_clean.rst)).
+Release 1.5 is built and checked in full; it stays open on the command's item alone.
 
 Open and known limits:
 - One mutant survives (a dsp drain counter with its run condition inverted). It needs a stop on the first
